@@ -1,0 +1,17 @@
+# Sensa-RQD build: RTL checks, models, flow and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 4
+BUILD := build
+
+help:
+	@echo "make bench | model | synth | place | signoff | views | ci"
+
+include tb/bench.mk
+include model/model.mk
+include flow/partition.mk
+include flow/top.mk
+
+.PHONY: help
