@@ -1,0 +1,154 @@
+Sensa-RQD specification
+=======================
+
+Sensa-RQD tracks where our resting quotes stand in the exchange queues and decides, for every change at a quoted level, whether to keep the quote, cancel it or reprice it to another level. Four order-feed channels enter on the west edge. A crossbar sends each message by instrument to one of four lanes. Each lane keeps the order records and level aggregates of its 16 instruments in six SRAMs and reports every change of a quoted (instrument, side) to one decider, which sends a 96-bit action to order entry on the east edge. The block is built in ASAP7 as two hardened partitions, ``rqd_lane`` (four copies) and ``rqd_decider`` (one), under the top level ``rqd_top``, with the core clock at 1.03125 GHz.
+
+What is seen at the ports, the formats, the message rules and the exact cycles are in the interface page (Sensa-RQD interface). This page explains the design, its floorplan and clocking, and derives the main sizes and margins.
+
+Levels
+------
+
+============== ================= ======== ============================== =========================
+level          module            copies   memories                       clocks
+============== ================= ======== ============================== =========================
+top            ``rqd_top``       1        none                           ``clk``, ``ring_clk``
+lane           ``rqd_lane``      4        six ``fakeregfile_128x64``     ``clk`` (gated tap)
+decider        ``rqd_decider``   1        none                           ``clk`` (gated tap)
+============== ================= ======== ============================== =========================
+
+The decider's size is set by ``CANDIDATES``, the number of reprice levels scored beside our own for each update (2 to 6 accepted). It is 4 in this build. The planned total is about 112,000 cells with 24 SRAMs, and the measured counts of each level are kept with the runs.
+
+Data flow
+---------
+
+A message is registered by the top's feed register in the centre column, passes the crossbar slice of its lane and is registered again at the lane's input. The lane reads the order record (named by the message's handle) and the level aggregate (named by slot, side and level) in the same cycle, applies the message in one read-modify-write step, and writes both words back together. The quote, the ladder origin and the eight compressed level totals of each (slot, side) are kept in registers beside the SRAMs, because the SRAM read port is taken by a message in every cycle and the update must be assembled at any time. A changed quote is flagged, and the flags are sent round-robin while the lane holds a credit. The top's arbiter picks one update a cycle from the four lanes and sends it to the decider, which scores our level and the candidates side by side and drives the action.
+
+Without contention a message takes 13 edges from the feed register to the action register, against a limit of 15 (interface page, Latency). Every partition port is registered on both sides of the boundary, so no combinational path crosses a partition edge and the long corner-to-centre wires get a whole cycle.
+
+Credits
+~~~~~~~
+
+A ready signal would pass two registers on its way back, so every handshake between levels uses credits. A buffer that must not lose throughput holds at least the credit round trip. For a lane the trip is four edges: the lane sends at edge k, the top forwards the update and returns the credit at k+1, the lane registers the credit at k+2 and may spend it again for k+3. Four credits and four buffer entries per lane therefore keep one busy lane at one update per cycle. The arbiter-to-decider loop has the same shape and the same depth.
+
+Order entry grants action credits. The decider takes an update into its pipeline only with a credit in hand, so an action always has a slot at order entry, and the decider's input buffer absorbs the updates that the arbiter has already sent.
+
+Lane
+~~~~
+
+The six SRAMs hold 512 order records (four SRAMs selected by handle bits 8:7) and 256 level aggregates (two SRAMs selected by slot bit 3, 16 slots x 2 sides x 8 levels). A record holds valid, slot, side, level, remaining size, our own flag, and its position relative to our quote: the side's quote epoch at its arrival and a flag that our quote rested at its level then. An aggregate holds total size, queue ahead and our size, 20 bits each. We hold at most one quote per (slot, side), so queue ahead and our size are zero at every other level.
+
+The level update is the timing-critical loop. The SRAM data is registered, passes a forwarding mux, then a 20-bit subtract and compare, and the results are written back at the next edge. A message that follows another to the same word reads stale data (one cycle behind) or X (two cycles behind, since the read meets the write edge), so the results of the two previous messages are forwarded by address for both memories. A third message reads the SRAM after the write and needs no forwarding.
+
+Each join of our quote increments the side's 12-bit epoch, so a rejoin never rewrites the records that were resting. A record is ahead of our quote unless it arrived while this same quote rested at its level. The epoch wraps after 4,096 joins.
+
+After reset every record and aggregate reads as empty. A counter that reset sets to zero writes all 128 words of the six SRAMs in 128 cycles from the release of the lane's reset, so the clear works from an unknown start state. The lane holds ``ready`` low until then, and the top drops and counts the lane's messages meanwhile.
+
+Decider
+~~~~~~~
+
+For each update the decider scores our level and ``CANDIDATES`` other levels, the ones nearest to ours in the ladder order that the origin gives. A level's unit value is its edge times the fill factor looked up from its queue, less its adverse-selection cost, and the score is our size times that value (less a reprice penalty for a candidate). The decision is cancel when no score is positive, keep when our level is best within a hysteresis, and reprice otherwise. The tables are written over the ring.
+
+The pipeline is four stages after the input register: lookups and unit values, the 20 x 18-bit products, the best candidate and decision, and the action register. All candidates are evaluated side by side, so the decider takes one update per cycle for every value of ``CANDIDATES``.
+
+Top logic
+~~~~~~~~~
+
+The crossbar has one slice per lane. A slice writes every message of the cycle for its lane (up to four) into a 16-entry FIFO in a rotating channel order, and the lane drains one a cycle. A burst beyond the FIFO depth drops a message. The book behind that lane is then wrong, so the top resets the lane, raises ``feed_resync`` and drops its messages until the book builder marks the start of a replay with a sync message. The arbiter has a four-entry update buffer per lane, bypassed when empty, and a round-robin pick into one output register.
+
+The ring is a chain of register nodes on ``ring_clk`` in the south part of the centre column. Configuration writes reach the decider by a four-phase request-acknowledge handshake with held data. Status reaches the ring by a snapshot handshake that repeats without pause, so a read is answered at once from a copy that is at most 16 ring cycles old.
+
+Clocks and resets
+-----------------
+
+============= ============ ============ ============ ===============================================
+clock         port         ``func``     ``shift``    derivation
+============= ============ ============ ============ ===============================================
+``clk``       ``clk``      969.697 ps   10 ns        25.78125 Gb/s feed line rate divided by 25
+``ring_clk``  ``ring_clk`` 8 ns         10 ns        125 MHz management ring
+============= ============ ============ ============ ===============================================
+
+The two clocks are asynchronous in both modes. Every crossing goes through a two-stage synchroniser (``rqd_sync``) or is held data qualified by one, and each is bounded in the constraints by a maximum delay of one ``clk`` period without clock latency. Scan flops in ASAP7 have no asynchronous reset, so every register except the reset synchronisers uses a synchronous reset. Each reset is asserted asynchronously and released by a two-stage synchroniser in its own domain, and each is synchronised into the other domain as well to return the handshakes to idle.
+
+Clock tree
+~~~~~~~~~~
+
+A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target, so that the lanes (with SRAMs) and the decider (without) present the same latency at their pins.
+
+=========================== ========== =============================================
+figure                      target     why
+=========================== ========== =============================================
+tap arrival spread          20 ps      the taps must look alike to flat timing
+core skew, all levels       100 ps     about 10% of the period
+insertion delay             595 ps     port budgets count from the mean arrival
+=========================== ========== =============================================
+
+The clock gates sit at the root, one per lane, one for the decider and one for the top logic that can stop (crossbar slices and arbiter). A gate enable must open the gate for the very edge that first needs it. It is therefore computed from next state (for a lane, a message in the feed registers addressed to it) and registered by an ordinary flop at the common leaf latency, and held four cycles after its last cause. The enable flop is clocked at the leaf, about 500 ps after the root edge, and the gate's latch needs the enable before the next root edge, so the gating check has about 970 - 500 - 100 = 370 ps for the flop's output and the wire to the root. A gate stays open while a credit is outstanding toward its partition, so that no returning credit meets a stopped clock. Every gate is open while ``scan_en`` is high.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's registers, not from the ``clk`` port (the sign-off's ``at_mean_arrival``). So the insertion delay is not spent from the budgets below. The book builder and order entry must be clocked so that their registers see the clock at the same time as ours, which integration checks in chip-level timing with the latency that the hand-off reports.
+
+================= ========= ========= ==============================================================
+ports             max       min       remaining inside the block at 969.697 ps, 30 ps uncertainty
+================= ========= ========= ==============================================================
+``feed*``         390 ps    0         550 ps for the pin, about 130 um of M6 and M7 and a register
+``act*``          485 ps    0         455 ps for clock-to-output and about 90 um to the east pins
+``ring*``         3.2 ns    0         40% of the 8 ns ring period
+others            40%       0         40% of the clock's period
+================= ========= ========= ==============================================================
+
+Each partition port is registered on both sides, so each crossing between levels is a top register, an M6/M7 wire and a partition register. The period is split evenly:
+
+=================== ========= ========= ==========================================
+partition port      max       min       reason
+=================== ========= ========= ==========================================
+inputs              485 ps    30 ps     half the period outside; the top's fastest
+                                        clock-to-output at FF is above 30 ps
+outputs             485 ps    0         half the period outside
+scan (shift mode)   40%       0         shift at 100 MHz
+=================== ========= ========= ==========================================
+
+Floorplan
+---------
+
+The top outline is square, with the lanes at the corners and the decider at the centre. ``u_lane0`` sits at the north-west in R0 and the others are mirrored (MY at the north-east, MX at the south-west, R180 at the south-east), so that every lane's pins lie on its inner edges, near the die centre. The decider sits in the column between the west and east lanes. Every channel between partitions is at most 12 um wide.
+
+The centre column above and below the decider holds the top logic: the feed registers, the crossbar slices beside the lanes' message pins, the arbiter beside their update pins, the root clock gates just north of the decider and the ring in the south part. The 516 feed pins are spread along the west edge on M6 and run over the west lanes on M6 and M7 to the centre column, because a 12 um channel has about 440 horizontal tracks on M4 and M6 together, fewer than the 516 feed signals and the partition buses need. The actions leave by the east channel.
+
+Partitions route on M1 to M5, with signal pins on M4 at their inner edges and supply pins on M5. The top owns M6 and M7 for the clock tree and the partition buses, and M8 and M9 for power, which reaches each partition's M5 pins through stacked vias.
+
+Inside a lane the six SRAMs are placed by script, pins facing the logic and flush with the outer edges, so that no short row is cut off beside a macro. The fixed-outline floorplanning of the reference thesis (Chapter 3, predictive rating with fixed-outline constraints) may be used to choose among arrangements. The outlines are sized from the first synthesis (the sizing is kept with the runs):
+
+=========== ============== ===========================================================
+level       utilisation    definition
+=========== ============== ===========================================================
+lane        54%            standard-cell and macro area over core area, final database
+decider     60%            standard-cell area over core area, final database
+=========== ============== ===========================================================
+
+Fill and decap cells are not counted. The six SRAMs take 6 x 8.36 x 33.6 = 1,685 um2 of each lane.
+
+Power
+-----
+
+Each partition has M1 rails, M4 and M5 straps and M5 supply pins. The top has an M8 and M9 mesh fed from a stated bump pattern, with M1 rails and straps in its own regions. The static drop limit of 3% per rail is shared out between the levels, since their drops add: 1% inside a partition and 2% in the top. Each SRAM draws 4 mW.
+
+The idle standard-cell power with the feed quiet must stay at or below 15% of the power of the sustained workload. With every gate closed, only the feed registers (loaded on valid alone), the gate-enable registers, the reset and ring logic and the clock tree down to the root gates still see the clock.
+
+Modes
+-----
+
+=========== ========================================================================
+mode        setting
+=========== ========================================================================
+``func``    ``scan_en`` 0, ``clk`` at 969.697 ps, ``ring_clk`` at 8 ns
+``shift``   ``scan_en`` 1, both clocks at 100 MHz from the tester
+=========== ========================================================================
+
+There are 13 scan chains (interface page, Scan). Chains never mix clocks, never leave their level, and never end on a synchroniser's first stage; the reset synchronisers are not scanned.
+
+Timing corners
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold at SS and at FF, with 30 ps of setup and 8 ps of hold uncertainty. The SRAM has only a typical Liberty view, which is derated by 10%. Every figure that passes through an SRAM rests on that view and is an estimate.
