@@ -87,7 +87,7 @@ Quote rules for execute, reduce and delete, with ``q`` the amount removed:
 * A record that is ahead: queue ahead := queue ahead - q, or 0 when q is larger.
 * Any other record: the quote is unchanged.
 
-A message that is not accepted changes nothing and pulses the lane's ``unexpected`` output, which the top counts (`Status registers`_). A sync message (type 7) is taken by the top and never reaches the lane (`Overflow and replay`_).
+A message that is not accepted changes nothing and pulses the lane's ``unexpected`` output after edge F+5, which the top counts (`Status registers`_). A sync message (type 7) is taken by the top and never reaches the lane (`Overflow and replay`_).
 
 The epoch is 12 bits per (slot, side) and wraps from 4095 to 0. A record classified by its epoch can be misread only if it rests through exactly a multiple of 4,096 of our joins on its side, so the book builder keeps no order resting through 4,096 of our joins.
 
@@ -177,7 +177,7 @@ Writes to other addresses below 0x80 are accepted and ignored. A table entry cha
 Crossbar
 ~~~~~~~~
 
-Each lane has one crossbar slice with a 16-entry FIFO and an output register that drives the lane's ``msg_valid`` and ``msg_data``. In each cycle a slice takes every message of the feed registers addressed to its lane, up to four, ordered by channel starting at its round-robin pointer (pointer, pointer+1, and so on, modulo 4). The pointer advances by one in every cycle in which the slice receives at least one message. The oldest message (FIFO first, then this cycle's in order) goes to the output register, the others into the FIFO. A message that finds the FIFO full is dropped, counted, and starts a replay (`Overflow and replay`_). So up to 16 messages can wait, and a burst of four channels to one lane loses nothing for five cycles and drops from the sixth.
+Each lane has one crossbar slice with a 16-entry FIFO and an output register that drives the lane's ``msg_valid`` and ``msg_data``. In each cycle a slice takes every message of the feed registers addressed to its lane, up to four, ordered by channel starting at its round-robin pointer (pointer, pointer+1, and so on, modulo 4). The pointer advances by one in every cycle in which at least one message is addressed to the lane, whether it is kept, dropped or a sync message, and a replay does not reset it. The oldest message (FIFO first, then this cycle's in order) goes to the output register, the others into the FIFO. A message that finds the FIFO full is dropped, counted, and starts a replay (`Overflow and replay`_). So up to 16 messages can wait, and a burst of four channels to one lane loses nothing for five cycles and drops from the sixth.
 
 Compact message (top to lane, 41 bits):
 
@@ -213,7 +213,7 @@ When a slice drops a message on a full FIFO, the lane's book is no longer right.
 * holds the lane in reset for four cycles, after which the lane clears its SRAMs as after a core reset;
 * drops and counts every further message for the lane.
 
-The book builder replays the lane's book after sending a sync message (type 7) addressed to the lane. The first sync message that arrives when the lane is ready again ends the replay wait: ``feed_resync`` falls and the messages after it are accepted. A sync message at any other time is discarded without a count. Updates of the lane that are already past the arbiter still reach the decider.
+Messages already waiting in the slice are discarded without a count. Updates that the lane sends while it waits for the replay are discarded and return no credit, since the lane's reset restores its credits. The book builder replays the lane's book after sending a sync message (type 7) addressed to the lane. The first sync message that arrives once the lane has been through its clear and is ready again ends the replay wait: ``feed_resync`` falls and the messages after it are accepted. A sync message at any other time is discarded without a count. Updates of the lane that are already past the arbiter still reach the decider.
 
 Ring
 ~~~~
@@ -252,7 +252,7 @@ Counters and flags clear with the core reset only.
 Reset
 ~~~~~
 
-``rst_n`` resets every ``clk`` register, both partitions included, and ``ring_rst_n`` every ``ring_clk`` register. Each reset is asserted at once and released through a two-stage synchroniser in its own domain. Each is also synchronised into the other domain, where it returns that side of every ring-to-core handshake to idle: a configuration write in progress across a reset of either domain is lost (the decider's tables reset with the core anyway), and the status copy reads 0 until the next refresh after a core reset. Neither reset changes the other domain's registers beyond that.
+``rst_n`` resets every ``clk`` register, both partitions included, and ``ring_rst_n`` every ``ring_clk`` register. Each reset is asserted at once and released through a two-stage synchroniser in its own domain. Each is also synchronised into the other domain, where it returns that side of every ring-to-core handshake to idle: a configuration write in progress across a reset of either domain is delivered once or lost, never twice (the decider's tables reset with the core anyway). Neither reset changes the other domain's registers beyond that.
 
 Each reset must be held low for at least one ``ring_clk`` period (8 ns). With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
 
@@ -268,7 +268,7 @@ E0+132   lanes' ``ready`` rises
 E0+133   top samples ``ready``; a message captured by a feed register at this edge is the first one accepted
 ======== ==============================================================
 
-A message captured by a feed register before E0+133 is dropped and counted. ``act_credit`` counts from E0+3 (`Action credits`_). A frame sampled on ``ring_in`` while the ring is in reset, or within three ``ring_clk`` edges after its synchroniser output rises, is lost.
+A message captured by a feed register before E0+133 is dropped and counted. ``act_credit`` counts from E0+3 (`Action credits`_). With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, a frame sampled on ``ring_in`` before ring edge RE0+5 is lost, and frames from RE0+5 on are carried. The status copy reads 0 after a reset of either domain until its next refresh.
 
 Ordering where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
