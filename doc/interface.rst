@@ -58,7 +58,7 @@ The book builder must scale quantities per instrument so that the sum of all res
 Message rules
 ~~~~~~~~~~~~~
 
-A lane keeps, for each of its 16 slots and two sides, a quote (valid, level, queue ahead, our size, epoch), a ladder origin and eight level totals. Each of its 512 records holds valid, slot, side, level, remaining size, own flag, the epoch of its side at its arrival, and a flag that says our quote rested at its level then (behind). A record is **ahead** of our quote when the quote is valid, the record's level equals the quote's level, and it is not the case that the record's behind flag is set with its epoch equal to the quote's epoch.
+A lane keeps, for each of its 16 slots and two sides, a quote (valid, level, queue ahead, our size, epoch), a ladder origin and eight level totals. Each of its 512 records holds valid, slot, side, level, remaining size, own flag, the epoch of its side at its arrival, and a flag that says our quote rested at its level then (behind). A record other than our own is **ahead** of our quote when the quote is valid, the record's level equals the quote's level, and it is not the case that the record's behind flag is set with its epoch equal to the quote's epoch.
 
 The message is applied to the record named by its handle and the aggregate of (slot, side, level).
 
@@ -81,7 +81,9 @@ origin           always                                                         
 5, 6             never                                                               none
 ================ ================================================================= ==============================================
 
-Quote rules for execute, reduce and delete, with ``q`` the amount removed:
+The own bit is read on an add only, and a delete ignores its quantity. A quote that becomes invalid keeps its epoch, and its level then has no meaning. An add by others while there is no quote takes the current epoch with behind clear.
+
+Quote rules for execute, reduce and delete, with ``q`` the amount removed, tried in this order:
 
 * An own record whose level and epoch equal the valid quote's: our size -= q. When our size reaches 0 the quote becomes invalid and its queue ahead and our size read 0.
 * A record that is ahead: queue ahead := queue ahead - q, or 0 when q is larger.
@@ -89,7 +91,7 @@ Quote rules for execute, reduce and delete, with ``q`` the amount removed:
 
 A message that is not accepted changes nothing and pulses the lane's ``unexpected`` output after edge F+5, which the top counts (`Status registers`_). A sync message (type 7) is taken by the top and never reaches the lane (`Overflow and replay`_).
 
-The epoch is 12 bits per (slot, side) and wraps from 4095 to 0. A record classified by its epoch can be misread only if it rests through exactly a multiple of 4,096 of our joins on its side, so the book builder keeps no order resting through 4,096 of our joins.
+The epoch is 12 bits per (slot, side) and wraps from 4095 to 0. A record is misread exactly when its behind flag is set, it has rested through a nonzero multiple of 4,096 of our joins on its side, and our quote is back at its level. Queue ahead then stays too high by the record's size when it leaves. The book builder therefore keeps no order that arrived behind our quote resting through 4,096 of our joins on its side.
 
 Change flags and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~
