@@ -13,5 +13,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/ci.mk
+include checks/checks.mk
 
 .PHONY: help
