@@ -15,7 +15,20 @@ ci-early: ci-lane-place top-synth decider-synth
 	signoff run signoff/rqd_decider.toml -j $(THREADS) --early $(BUILD)/rqd_decider/synth.v
 	signoff run signoff/rqd_top.toml -j $(THREADS) --early $(BUILD)/rqd_top/synth.v
 
-ci-floorplan: ci-lane-place
-	openroad -exit -no_init flow/check/floorplan_targets.tcl -- rqd_lane $(BUILD)/rqd_lane/placed.odb
+LANE_CHECK_CONFIG := flow/rqd_lane/config.mk flow/common/common.mk
+
+ci-floorplan: ci-lane-place floorplan-selftest
+	LEVEL=rqd_lane ODB=$(BUILD)/rqd_lane/placed.odb CONFIG="$(LANE_CHECK_CONFIG)" \
+	  openroad -exit -no_init flow/check/floorplan_targets.tcl
 
 .PHONY: ci ci-function ci-early ci-floorplan
+
+# The check must fail on a database with one SRAM turned the wrong way.
+floorplan-selftest: ci-lane-place
+	ODB=$(BUILD)/rqd_lane/placed.odb BAD_ODB=$(BUILD)/rqd_lane/turned.odb \
+	  openroad -exit -no_init tests/cases/floorplan_turn_macro.tcl
+	if LEVEL=rqd_lane ODB=$(BUILD)/rqd_lane/turned.odb CONFIG="$(LANE_CHECK_CONFIG)" \
+	  openroad -exit -no_init flow/check/floorplan_targets.tcl; then \
+	  echo "floorplan check passed a turned SRAM"; exit 1; fi
+
+.PHONY: floorplan-selftest

@@ -33,9 +33,11 @@ array set pin_edges {
 
 # flow settings, read from the level's config.mk
 set config_text ""
-set config_file [open $::env(CONFIG)]
-set config_text [read $config_file]
-close $config_file
+foreach path $::env(CONFIG) {
+  set config_file [open $path]
+  append config_text [read $config_file] "\n"
+  close $config_file
+}
 proc setting {name} {
   global config_text
   if {[regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*)$" $config_text -> value]} {
@@ -81,9 +83,8 @@ if {$target > 0} {
 }
 
 # macros: on the core edge, pins facing the core centre, halo kept clear
-set halo_text [setting MACRO_PLACE_HALO]
+set halo_text [setting MACRO_ROWS_HALO_X]
 set halo [expr {$halo_text eq "" ? 0.0 : [lindex $halo_text 0]}]
-set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -93,18 +94,35 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set orient [$inst getOrient]
 
-  # the register file has every signal pin on its left edge in R0
+  # The register file has every signal pin on its left edge in R0. That edge must face
+  # open core area: neither the core's edge nor a neighbouring macro.
   set pins_east [expr {$orient in {MY R180}}]
-  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  if {($centre_x < $core_x && !$pins_east) || ($centre_x > $core_x && $pins_east)} {
-    fail "macro $name ($orient) has its pins toward the outer edge"
+  set pin_x [expr {$pins_east ? [$box xMax] : [$box xMin]}]
+  set step [expr {$pins_east ? 2000 : -2000}]
+  set facing_blocked [expr {$pin_x + $step <= [$core xMin] || $pin_x + $step >= [$core xMax]}]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set strip_low [expr {min($pin_x, $pin_x + $step)}]
+    set strip_high [expr {max($pin_x, $pin_x + $step)}]
+    if {[$other_box xMax] > $strip_low && [$other_box xMin] < $strip_high &&
+        [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+      set facing_blocked 1
+    }
+  }
+  if {$facing_blocked} {
+    fail "macro $name ($orient) has its pin edge against the core edge or another macro"
   } else {
     pass "macro $name ($orient) faces the logic"
   }
-  set gap_west [to_um [expr {[$box xMin] - [$core xMin]}]]
-  set gap_east [to_um [expr {[$core xMax] - [$box xMax]}]]
-  if {min($gap_west, $gap_east) > 1.0} {
-    fail [format "macro %s is %.2f um from the nearest side edge of the core" $name [expr {min($gap_west, $gap_east)}]]
+
+  # flush with an outer edge, so that no short row is cut off
+  set gaps [list [to_um [expr {[$box xMin] - [$core xMin]}]] [to_um [expr {[$core xMax] - [$box xMax]}]] \
+    [to_um [expr {[$box yMin] - [$core yMin]}]] [to_um [expr {[$core yMax] - [$box yMax]}]]]
+  if {[tcl::mathfunc::min {*}$gaps] > 1.5} {
+    fail [format "macro %s is %.2f um from the nearest core edge" $name [tcl::mathfunc::min {*}$gaps]]
   }
 
   set keep_out [odb::Rect]
@@ -169,6 +187,28 @@ foreach bterm [$block getBTerms] {
 }
 pass "pins checked"
 
+# The flop whose SI a chain link reaches, through repair buffers and inverters
+proc next_scan_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "A" && ([string match "BUF*" $cell] || [string match "INV*" $cell])} {
+      set flop [next_scan_flop [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$flop ne "NULL"} {
+        return $flop
+      }
+    }
+  }
+  return "NULL"
+}
+
 # scan: every register a scan flop, chains balanced and complete
 set plain 0
 set scan_flops {}
@@ -194,13 +234,10 @@ foreach bterm [$block getBTerms] {
   set seen {}
   while {$net ne "NULL" && $length <= [llength $scan_flops]} {
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-        incr length
-        set next [[$flop findITerm QN] getNet]
-        break
-      }
+    set flop [next_scan_flop $net 4]
+    if {$flop ne "NULL"} {
+      incr length
+      set next [[$flop findITerm QN] getNet]
     }
     set net $next
   }
