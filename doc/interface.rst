@@ -203,7 +203,7 @@ The top holds a four-entry update buffer for each lane and returns one ``upd_cre
 Latency
 ~~~~~~~
 
-Without contention a message captured by a feed register at edge F drives its action at ``act_valid`` after edge F+12, with F+1 the crossbar output, F+2 the lane's input register, F+3 the SRAM read, F+4 the data registers, F+5 the write-back, F+6 the lane's update register, F+7 the arbiter output, F+8 the decider's input register, F+9 to F+11 products, scores and decision, and F+12 the action register. The limit is F+14 (15 edges), also after an idle period with every clock gate closed.
+Without contention a message captured by a feed register at edge F drives its action at ``act_valid`` after edge F+13, with F+1 the crossbar output, F+2 the lane's input register, F+3 the SRAM read, F+4 the data registers, F+5 the write-back, F+6 the lane's update register, F+7 the arbiter output, F+8 the decider's input register, F+9 the table lookups, F+10 and F+11 the products and scores, F+12 the best candidate, and F+13 the action register. The limit is F+14 (15 edges), also after an idle period with every clock gate closed.
 
 Overflow and replay
 ~~~~~~~~~~~~~~~~~~~

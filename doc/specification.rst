@@ -23,7 +23,7 @@ Data flow
 
 A message is registered by the top's feed register in the centre column, passes the crossbar slice of its lane and is registered again at the lane's input. The lane reads the order record (named by the message's handle) and the level aggregate (named by slot, side and level) in the same cycle, applies the message in one read-modify-write step, and writes both words back together. The quote, the ladder origin and the eight compressed level totals of each (slot, side) are kept in registers beside the SRAMs, because the SRAM read port is taken by a message in every cycle and the update must be assembled at any time. A changed quote is flagged, and the flags are sent round-robin while the lane holds a credit. The top's arbiter picks one update a cycle from the four lanes and sends it to the decider, which scores our level and the candidates side by side and drives the action.
 
-Without contention a message takes 13 edges from the feed register to the action register, against a limit of 15 (interface page, Latency). Every partition port is registered on both sides of the boundary, so no combinational path crosses a partition edge and the long corner-to-centre wires get a whole cycle.
+Without contention a message takes 14 edges from the feed register to the action register, against a limit of 15 (interface page, Latency). Every partition port is registered on both sides of the boundary, so no combinational path crosses a partition edge and the long corner-to-centre wires get a whole cycle.
 
 Credits
 ~~~~~~~
@@ -48,7 +48,7 @@ Decider
 
 For each update the decider scores our level and ``CANDIDATES`` other levels, the ones nearest to ours in the ladder order that the origin gives. A level's unit value is its edge times the fill factor looked up from its queue, less its adverse-selection cost, and the score is our size times that value (less a reprice penalty for a candidate). The decision is cancel when no score is positive, keep when our level is best within a hysteresis, and reprice otherwise. The tables are written over the ring.
 
-The pipeline is four stages after the input register: lookups and unit values, the 20 x 18-bit products, the best candidate and decision, and the action register. All candidates are evaluated side by side, so the decider takes one update per cycle for every value of ``CANDIDATES``.
+The pipeline is five stages after the input register: the table lookups, two product stages, the best candidate, and the decision with the action register. A score is size x (edge x fill - adverse x 256), which is computed as (size x fill) x edge - (size x adverse) x 256, so that each product stage holds only multiplies by 8-bit table values. A single 20 x 18-bit product did not fit one cycle at SS. All candidates are evaluated side by side, so the decider takes one update per cycle for every value of ``CANDIDATES``.
 
 Top logic
 ~~~~~~~~~
