@@ -9,7 +9,7 @@ First round
 ==== ================================================================ ========== ================================================================ ===============================================
 id   failing case                                                     severity   fix                                                              covered by
 ==== ================================================================ ========== ================================================================ ===============================================
-R1   With a registered ready in the top and again in the lane, a       high       Every handshake between levels uses credits, with buffers of at  ``test=credit_stall``
+R1   With a registered ready in the top and again in the lane, a       high       Every handshake between levels uses credits, with buffers of at  ``test=stall``
      busy lane sends three updates after the decider runs out of                  least the round trip (four entries).
      credits, into two skid entries, and one is lost.
 R2   An add one cycle after our join was stamped with the old epoch,   high       The record and the aggregate are read and written together, and  ``test=sequences``; Murphi pipeline model
@@ -19,13 +19,13 @@ R3   A coalesced update sent cycles after its flag had no source for   high     
      busy every cycle.
 R4   A gate enable registered beside the gate opened one edge late,    high       Enables are built from next state, registered at the common      ``test=wake``
      so the first message after a quiet spell was lost or late.                   leaf latency and held four cycles after their last cause.
-R5   A crossbar slice that wrote one channel a cycle lost a message     high       Each slice writes all of a cycle's messages for its lane into a  ``test=collision``
+R5   A crossbar slice that wrote one channel a cycle lost a message     high       Each slice writes all of a cycle's messages for its lane into a  ``test=burst``
      on every two-channel collision.                                              16-entry FIFO in rotating channel order, with a counted drop.
 R6   When our quote was filled or deleted, the update carried size 0   medium     A (slot, side) without a quote sends nothing, and updates and    ``test=sequences`` (reprice sequence)
      and the decider sent a cancel that could hit the new order.                  actions carry the quote epoch.
-R7   A clear counter that runs during reset stays X from an unknown    medium     The counter is reset to zero and runs from the release of reset; ``test=reset_core``; four-state reset simulation
+R7   A clear counter that runs during reset stays X from an unknown    medium     The counter is reset to zero and runs from the release of reset; ``test=resets``; four-state reset simulation
      start, so the first access after reset read X.                               the lane is not ready until the clear ends.
-R8   A fixed initial credit count was wrong after a reset of the core  medium     The decider leaves reset with no credits, order entry grants its ``test=reset_core``
+R8   A fixed initial credit count was wrong after a reset of the core  medium     The decider leaves reset with no credits, order entry grants its ``test=resets``
      alone with actions outstanding.                                              free slots, and a grant beyond 16 saturates and sets a flag.
 R9   A lane of 80 x 110 um at 54% could not hold its registers.        medium     Outlines are sized from the first synthesis, the ladder holds    lane placement (runs/)
                                                                                   compressed totals, and utilisation is measured on the final
@@ -43,14 +43,14 @@ Second round
 ==== ================================================================ ========== ================================================================ ===============================================
 id   failing case                                                     severity   fix                                                              covered by
 ==== ================================================================ ========== ================================================================ ===============================================
-S1   Update credits returned to a lane whose clock gate had closed     high       A lane is busy while any update credit is outstanding, and the   ``test=credit_stall``
+S1   Update credits returned to a lane whose clock gate had closed     high       A lane is busy while any update credit is outstanding, and the   ``test=stall``
      after a long action-credit stall were lost, and the lane never              top gate stays open while a decider credit is outstanding.
      sent again.
 S2   Fixed price slots gave wrong candidates and edges once the        high       A ladder origin per (slot, side), set by an origin message and   ``test=sequences`` (origin change)
      market moved, since nothing said where the ladder started.                   carried in every update; the decider ranks levels from it.
-S3   Action credits granted while the core left reset were lost for    high       The first counted grant is the one sampled at E0+3, and order    ``test=reset_core``
+S3   Action credits granted while the core left reset were lost for    high       The first counted grant is the one sampled at E0+3, and order    ``test=resets``
      good, and a mid-traffic reset left order entry's count wrong.                entry cancels its grants at every reset.
-S4   After one dropped feed message a lane kept deciding from a wrong  high       A drop resets the lane, raises ``feed_resync`` and refuses its   ``test=collision``
+S4   After one dropped feed message a lane kept deciding from a wrong  high       A drop resets the lane, raises ``feed_resync`` and refuses its   ``test=burst``
      book, and only a full reset repaired it.                                     messages until the book builder sends a sync message.
 S5   Two legal orders could overflow a 20-bit level total, with no     medium     The book builder keeps level totals below 2^20, and an add that  ``test=sequences`` (overflow)
      defined result.                                                              would overflow is rejected and counted.

@@ -1,0 +1,62 @@
+# rqd_decider constraints for the flow and for the func and shift modes (ps, fF)
+
+# SIGNOFF_MODE selects func or shift. The flow reads this file without it and then
+# times func with scan_en left free, so that the shift paths also get hold repair.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clock
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 969.697
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan mode
+# scan_en is a static test control: 0 in func, 1 in shift.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port groups
+set update_inputs [get_ports {rst_n upd_valid upd_data[*] cfg_valid cfg_addr[*] cfg_data[*] act_credit}]
+set action_outputs [get_ports {upd_credit act_valid act_data[*] busy credit_error}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# port budgets
+# Every port is registered on both sides of the boundary: a top register, M6/M7 wire,
+# and a decider register. The top and the decider each get half of the cycle.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs [concat $update_inputs $scan_inputs]
+set outputs [concat $action_outputs $scan_outputs]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max [expr {0.4 * $period}] $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max [expr {0.4 * $period}] $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+} else {
+    set_input_delay {*}$outside -max 485 $inputs
+    set_input_delay {*}$outside -min 30 $inputs
+    set_output_delay {*}$outside -max 485 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}

@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+001,rqd_lane,detailed placement,1.2,0.0,0.7,0.099,,5213.4,25202
+002,rqd_lane,detailed placement,1.7,0.0,1.2,0.100,,5212.4,25215
+003,rqd_decider,detailed placement,-183.1,-12501.4,9.7,0.099,,3718.3,30835
+004,rqd_decider,detailed placement,-224.9,-19545.9,10.8,0.100,,3925.5,33139
+005,rqd_decider,detailed placement,-225.3,-18990.8,10.1,0.099,,3749.2,31166
+006,rqd_lane,global placement,,,,0.100,,,
