@@ -119,7 +119,7 @@ Totals are compressed to a 5-bit code: ``code(q) = q`` for q < 2, else ``min(31,
 Decider
 ~~~~~~~
 
-For an update, the relative position of level l is ``rel(l) = (l - origin) mod 8``. The candidates are the ``CANDIDATES`` levels other than our level whose relative positions lie nearest to ours, taken in order of distance, the lower relative position first at equal distance. ``CANDIDATES`` is 4 in this build.
+For an update, the relative position of level l is ``rel(l) = (l - origin) mod 8``. The candidates are the ``CANDIDATES`` levels other than our level whose relative positions lie nearest to ours, taken in order of distance, the lower relative position first at equal distance. ``CANDIDATES`` is 2 in this build.
 
 For each level evaluated, with s the side:
 
@@ -174,7 +174,7 @@ address       register     bits  meaning
 0x41          hysteresis   24    keep hysteresis, in score units
 ============= ============ ===== ==================================================
 
-Writes to other addresses below 0x80 are accepted and ignored. A table entry changes at the edge where the decider takes the write, so an update already past the products stage uses the old value.
+Writes to other addresses below 0x80 are accepted and ignored. A table entry changes at the edge where the decider takes the write. An update reads every table, the penalty and the hysteresis once, at its lookup stage (F+9), so an update whose lookup register loads after that edge uses the new values and an earlier one the old values.
 
 Crossbar
 ~~~~~~~~

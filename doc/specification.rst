@@ -16,7 +16,7 @@ lane           ``rqd_lane``      4        six ``fakeregfile_128x64``     ``clk``
 decider        ``rqd_decider``   1        none                           ``clk`` (gated tap)
 ============== ================= ======== ============================== =========================
 
-The decider's size is set by ``CANDIDATES``, the number of reprice levels scored beside our own for each update (2 to 6 accepted). It is 4 in this build. The planned total is about 112,000 cells with 24 SRAMs, and the measured counts of each level are kept with the runs.
+The decider's size is set by ``CANDIDATES``, the number of reprice levels scored beside our own for each update (2 to 6 accepted). It is 2 in this build, the value that brings the total nearest to the planned 112,000 cells (see Cell counts). The measured counts of each level are kept with the runs.
 
 Data flow
 ---------

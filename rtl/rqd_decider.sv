@@ -1,12 +1,13 @@
 // Requote decider partition
 // For each quote update from the arbiter we score our level and CANDIDATES nearby
 // levels side by side and send keep, cancel or reprice as one 96-bit action. Updates
-// wait in a four-entry buffer until an action credit is held, then pass the unit,
-// product and select stages into the action register, one update per cycle.
+// wait in a four-entry buffer until an action credit is held, then pass the table
+// lookups, two product stages and the best-candidate stage into the action register,
+// one update per cycle.
 module rqd_decider
   import rqd_pkg::*;
 #(
-  parameter int CANDIDATES = 4
+  parameter int CANDIDATES = 2
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -95,15 +96,16 @@ module rqd_decider
     .hysteresis    (hysteresis)
   );
 
-  // unit stage
-  logic                      unit_valid;
-  logic [21:0]               unit_quote;
-  logic [QUANTITY_WIDTH-1:0] unit_size;
-  logic signed [17:0]        our_unit;
-  logic signed [17:0]        candidate_unit [CANDIDATES];
-  logic [LEVEL_WIDTH-1:0]    unit_level [CANDIDATES];
-  logic [23:0]               unit_penalty;
-  logic [23:0]               unit_hysteresis;
+  // lookup stage
+  logic                      lookup_valid;
+  logic [21:0]               lookup_quote;
+  logic [QUANTITY_WIDTH-1:0] lookup_size;
+  logic [7:0]                edge_value [CANDIDATES+1];
+  logic [7:0]                fill_value [CANDIDATES+1];
+  logic [7:0]                adverse_value [CANDIDATES+1];
+  logic [LEVEL_WIDTH-1:0]    lookup_level [CANDIDATES];
+  logic [23:0]               lookup_penalty;
+  logic [23:0]               lookup_hysteresis;
 
   rqd_decider_evaluate #(
     .CANDIDATES (CANDIDATES)
@@ -117,82 +119,80 @@ module rqd_decider
     .fill_table      (fill_table),
     .penalty         (penalty),
     .hysteresis      (hysteresis),
-    .valid           (unit_valid),
-    .quote           (unit_quote),
-    .size            (unit_size),
-    .our_unit        (our_unit),
-    .candidate_unit  (candidate_unit),
-    .candidate_level (unit_level),
-    .penalty_q       (unit_penalty),
-    .hysteresis_q    (unit_hysteresis)
+    .valid           (lookup_valid),
+    .quote           (lookup_quote),
+    .size            (lookup_size),
+    .edge_value      (edge_value),
+    .fill_value      (fill_value),
+    .adverse_value   (adverse_value),
+    .candidate_level (lookup_level),
+    .penalty_q       (lookup_penalty),
+    .hysteresis_q    (lookup_hysteresis)
   );
 
-  // product stage
+  // product and score stages
   logic                          product_valid;
-  logic [21:0]                   product_quote;
-  logic [QUANTITY_WIDTH-1:0]     product_size;
-  logic signed [SCORE_WIDTH-1:0] our_product;
-  logic signed [SCORE_WIDTH-1:0] candidate_product [CANDIDATES];
-  logic [LEVEL_WIDTH-1:0]        product_level [CANDIDATES];
-  logic [23:0]                   product_penalty;
-  logic [23:0]                   product_hysteresis;
+  logic                          score_valid;
+  logic [21:0]                   score_quote;
+  logic [QUANTITY_WIDTH-1:0]     score_size;
+  logic signed [SCORE_WIDTH-1:0] score [CANDIDATES+1];
+  logic [LEVEL_WIDTH-1:0]        score_level [CANDIDATES];
+  logic [23:0]                   score_hysteresis;
 
   rqd_decider_score #(
     .CANDIDATES (CANDIDATES)
   ) u_score (
     .clk                (clk),
     .rst_n              (reset_n),
-    .in_valid           (unit_valid),
-    .in_quote           (unit_quote),
-    .in_size            (unit_size),
-    .our_unit           (our_unit),
-    .candidate_unit     (candidate_unit),
-    .in_candidate_level (unit_level),
-    .in_penalty         (unit_penalty),
-    .in_hysteresis      (unit_hysteresis),
-    .valid              (product_valid),
-    .quote              (product_quote),
-    .size               (product_size),
-    .our_product        (our_product),
-    .candidate_product  (candidate_product),
-    .candidate_level    (product_level),
-    .penalty            (product_penalty),
-    .hysteresis         (product_hysteresis)
+    .in_valid           (lookup_valid),
+    .in_quote           (lookup_quote),
+    .in_size            (lookup_size),
+    .edge_value         (edge_value),
+    .fill_value         (fill_value),
+    .adverse_value      (adverse_value),
+    .in_candidate_level (lookup_level),
+    .in_penalty         (lookup_penalty),
+    .in_hysteresis      (lookup_hysteresis),
+    .product_valid      (product_valid),
+    .valid              (score_valid),
+    .quote              (score_quote),
+    .size               (score_size),
+    .score              (score),
+    .candidate_level    (score_level),
+    .hysteresis         (score_hysteresis)
   );
 
   // select stage
   logic                          select_valid;
   logic [21:0]                   select_quote;
   logic [QUANTITY_WIDTH-1:0]     select_size;
-  logic signed [SCORE_WIDTH-1:0] select_our_product;
+  logic signed [SCORE_WIDTH-1:0] our_score;
   logic                          our_positive;
   logic signed [SCORE_WIDTH:0]   keep_threshold;
-  logic signed [SCORE_WIDTH-1:0] best_product;
+  logic signed [SCORE_WIDTH-1:0] best_score;
+  logic                          best_positive;
   logic [LEVEL_WIDTH-1:0]        best_level;
-  logic [23:0]                   select_penalty;
 
   rqd_decider_select #(
     .CANDIDATES (CANDIDATES)
   ) u_select (
-    .clk               (clk),
-    .rst_n             (reset_n),
-    .in_valid          (product_valid),
-    .in_quote          (product_quote),
-    .in_size           (product_size),
-    .in_our_product    (our_product),
-    .candidate_product (candidate_product),
-    .candidate_level   (product_level),
-    .in_penalty        (product_penalty),
-    .hysteresis        (product_hysteresis),
-    .valid             (select_valid),
-    .quote             (select_quote),
-    .size              (select_size),
-    .our_product       (select_our_product),
-    .our_positive      (our_positive),
-    .keep_threshold    (keep_threshold),
-    .best_product      (best_product),
-    .best_level        (best_level),
-    .penalty           (select_penalty)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .in_valid        (score_valid),
+    .in_quote        (score_quote),
+    .in_size         (score_size),
+    .score           (score),
+    .candidate_level (score_level),
+    .hysteresis      (score_hysteresis),
+    .valid           (select_valid),
+    .quote           (select_quote),
+    .size            (select_size),
+    .our_score       (our_score),
+    .our_positive    (our_positive),
+    .keep_threshold  (keep_threshold),
+    .best_score      (best_score),
+    .best_positive   (best_positive),
+    .best_level      (best_level)
   );
 
   // action register
@@ -202,12 +202,12 @@ module rqd_decider
     .in_valid       (select_valid),
     .quote          (select_quote),
     .size           (select_size),
-    .our_product    (select_our_product),
+    .our_score      (our_score),
     .our_positive   (our_positive),
     .keep_threshold (keep_threshold),
-    .best_product   (best_product),
+    .best_score     (best_score),
+    .best_positive  (best_positive),
     .best_level     (best_level),
-    .penalty        (select_penalty),
     .act_valid      (act_valid),
     .act_data       (act_data)
   );
@@ -219,7 +219,7 @@ module rqd_decider
     if (!reset_n) begin
       busy <= 1'b1;
     end else begin
-      busy <= waiting_next || take || unit_valid || product_valid || select_valid;
+      busy <= waiting_next || take || lookup_valid || product_valid || score_valid || select_valid;
     end
   end
 

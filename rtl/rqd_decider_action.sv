@@ -7,22 +7,15 @@ module rqd_decider_action
   input  logic                          in_valid,
   input  logic [21:0]                   quote,
   input  logic [QUANTITY_WIDTH-1:0]     size,
-  input  logic signed [SCORE_WIDTH-1:0] our_product,
+  input  logic signed [SCORE_WIDTH-1:0] our_score,
   input  logic                          our_positive,
   input  logic signed [SCORE_WIDTH:0]   keep_threshold,
-  input  logic signed [SCORE_WIDTH-1:0] best_product,
+  input  logic signed [SCORE_WIDTH-1:0] best_score,
+  input  logic                          best_positive,
   input  logic [LEVEL_WIDTH-1:0]        best_level,
-  input  logic [23:0]                   penalty,
   output logic                          act_valid,
   output logic [ACT_WIDTH-1:0]          act_data
 );
-
-  // best candidate score
-  logic signed [SCORE_WIDTH-1:0] best_score;
-  logic                          best_positive;
-
-  assign best_score = best_product - signed'({14'd0, penalty});
-  assign best_positive = best_score > 0;
 
   // decision
   logic                          keep;
@@ -32,7 +25,7 @@ module rqd_decider_action
   logic [LEVEL_WIDTH-1:0]        target;
   logic signed [SCORE_WIDTH-1:0] score;
 
-  assign keep = our_positive && keep_threshold >= (SCORE_WIDTH + 1)'(best_product);
+  assign keep = our_positive && keep_threshold >= (SCORE_WIDTH + 1)'(best_score);
   assign cancel = !our_positive && !best_positive;
   assign our_level = quote[LEVEL_WIDTH-1:0];
 
@@ -40,11 +33,11 @@ module rqd_decider_action
     if (cancel) begin
       kind = KIND_CANCEL;
       target = our_level;
-      score = our_product;
+      score = our_score;
     end else if (keep) begin
       kind = KIND_KEEP;
       target = our_level;
-      score = our_product;
+      score = our_score;
     end else begin
       kind = KIND_REPRICE;
       target = best_level;

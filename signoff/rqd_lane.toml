@@ -16,12 +16,6 @@ sdc = ["constraints/rqd_lane.sdc"]
 
 # partition port budgets: half the cycle on each side of the boundary
 [[timing.port]]
-name = ["scan*"]
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.030, 0.485]

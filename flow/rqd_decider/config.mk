@@ -8,8 +8,8 @@ export SDC_FILE = $(RQD_ROOT)/constraints/rqd_decider.sdc
 include $(RQD_ROOT)/flow/common/common.mk
 
 # floorplan
-export DIE_AREA = 0 0 60.048 114.48
-export CORE_AREA = 0.432 1.08 59.616 113.4
+export DIE_AREA = 0 0 47.52 105.84
+export CORE_AREA = 0.432 1.08 47.088 104.76
 
 # placement
 export PLACE_DENSITY = 0.60
