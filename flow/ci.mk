@@ -1,7 +1,7 @@
 # Continuous integration: function checks, lane placement, early sign-off, floorplan targets
 
 SIGNOFF_LEVELS := rqd_lane rqd_decider rqd_top
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function ci-lane-place ci-early ci-floorplan
 

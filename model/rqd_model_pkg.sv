@@ -2,7 +2,7 @@
 package rqd_model_pkg;
   import rqd_pkg::*;
 
-  localparam int CANDIDATES = 4;
+  localparam int CANDIDATES = DECIDER_CANDIDATES;
   localparam int CHANNELS = 4;
   localparam int QUOTES = SLOTS * 2;
   localparam int KEYS = LANES * QUOTES;
@@ -157,7 +157,7 @@ package rqd_model_pkg;
     endfunction
 
     function bit is_ahead(record_t record, int key);
-      if (!quote_valid[key] || record.level != quote_level[key])
+      if (record.own || !quote_valid[key] || record.level != quote_level[key])
         return 0;
       return !(record.behind && record.epoch == epoch[key]);
     endfunction
@@ -408,7 +408,7 @@ package rqd_model_pkg;
     // crossbar slices
     int pointer[LANES];
     bit pointer_known[LANES];
-    int fifo_count[LANES];
+    message_t fifo[LANES][$];
 
     // status
     int unsigned dropped[LANES];
@@ -423,7 +423,6 @@ package rqd_model_pkg;
     // core reset
     bit core_in_reset;
     int e0;
-    int reset_edge;
 
     // table versions with the edges from which each may and must be in use
     decider_tables versions[$];
@@ -439,12 +438,13 @@ package rqd_model_pkg;
     bit epoch_seen[KEYS];
     bit [11:0] newest_epoch[KEYS];
 
-    int unsigned accepted_messages[LANES];
     int unsigned offered_messages[LANES];
 
     function new();
-      for (int n = 0; n < LANES; n++)
+      for (int n = 0; n < LANES; n++) begin
         lanes[n] = new();
+        offered_messages[n] = 0;
+      end
       core_reset(0);
     endfunction
 
@@ -455,7 +455,7 @@ package rqd_model_pkg;
         lanes[n].clear();
         pointer[n] = 0;
         pointer_known[n] = 1;
-        fifo_count[n] = 0;
+        fifo[n].delete();
         dropped[n] = 0;
         dropped_maybe[n] = 0;
         unexpected[n] = 0;
@@ -467,7 +467,6 @@ package rqd_model_pkg;
       credit_error = 0;
       core_in_reset = 1;
       e0 = 0;
-      reset_edge = at_edge;
       versions.delete();
       version_from.delete();
       version_certain.delete();
@@ -509,7 +508,7 @@ package rqd_model_pkg;
         unexpected[lane]++;
     endfunction
 
-    // The order in which a slice takes this cycle's messages for its lane.
+    // the order in which a slice takes this cycle's messages for its lane
     function void slice_order(int lane, message_t messages[CHANNELS], bit valid[CHANNELS], ref int order[$]);
       order.delete();
       for (int i = 0; i < CHANNELS; i++) begin
@@ -519,30 +518,31 @@ package rqd_model_pkg;
       end
     endfunction
 
-    // Messages captured by the feed registers at edge 'capture'. Returns a
-    // text for a sync message inside the window where readiness is unknown.
+    // Messages captured by the feed registers at edge 'capture'. A message
+    // reaches the lane model when it leaves the slice, so one that is still
+    // in the FIFO at an overflow is never applied. Returns a text for a sync
+    // message inside the window where readiness is unknown.
     function string feed(message_t messages[CHANNELS], bit valid[CHANNELS], int capture);
       string problem = "";
       for (int lane = 0; lane < LANES; lane++) begin
         int order[$];
         message_t taken[$];
         feed_phase_t phase;
-        int held;
         int waiting;
         int dropped_now;
 
+        // The pointer moves for kept, dropped and sync messages alike, but
+        // a message captured at E0+1 or E0+2 meets the slice around its
+        // reset release, so the pointer is then not known.
         slice_order(lane, messages, valid, order);
-        held = fifo_count[lane];
-        if (fifo_count[lane] > 0)
-          fifo_count[lane]--;
-        if (order.size() == 0)
-          continue;
-        pointer[lane] = (pointer[lane] + 1) % CHANNELS;
+        phase = feed_phase(capture);
+        if (order.size() > 0 && phase != FEED_LOST)
+          pointer[lane] = (pointer[lane] + 1) % CHANNELS;
 
         // before the lane is ready after a core reset
-        phase = feed_phase(capture);
-        if (phase != FEED_OPEN) begin
-          pointer_known[lane] = 0;
+        if (phase != FEED_OPEN && order.size() > 0) begin
+          if (phase == FEED_MAYBE_COUNTED)
+            pointer_known[lane] = 0;
           foreach (order[i]) begin
             if (messages[order[i]].message_type == TYPE_SYNC)
               continue;
@@ -552,14 +552,13 @@ package rqd_model_pkg;
             else if (phase == FEED_MAYBE_COUNTED)
               dropped_maybe[lane]++;
           end
-          continue;
+          order.delete();
         end
 
         // syncs and the replay wait
         foreach (order[i]) begin
           message_t message = messages[order[i]];
           if (message.message_type == TYPE_SYNC) begin
-            pointer_known[lane] = 0;
             if (resync[lane]) begin
               if (capture - overflow_edge[lane] >= SYNC_EARLY_LIMIT && capture - overflow_edge[lane] < SYNC_LATE_LIMIT)
                 problem = $sformatf("sync for lane %0d at %0d edges after its overflow, where readiness is not fixed", lane, capture - overflow_edge[lane]);
@@ -577,11 +576,9 @@ package rqd_model_pkg;
           else
             taken.push_back(message);
         end
-        if (taken.size() == 0)
-          continue;
 
-        // one message to the lane's input register, the rest into the FIFO
-        waiting = held + taken.size() - 1;
+        // the oldest message to the lane's input register, the rest into the FIFO
+        waiting = fifo[lane].size() + taken.size() - 1;
         dropped_now = (waiting > SLICE_DEPTH) ? waiting - SLICE_DEPTH : 0;
         if (dropped_now > 0) begin
           count_drop(lane, dropped_now);
@@ -589,22 +586,20 @@ package rqd_model_pkg;
           resync[lane] = 1;
           resync_edge[lane] = capture;
           overflow_edge[lane] = capture;
-          fifo_count[lane] = 0;
-          pointer_known[lane] = 0;
+          fifo[lane].delete();
           lanes[lane].clear();
           continue;
         end
-        fifo_count[lane] = waiting;
-
         foreach (taken[i])
-          apply_to_lane(lane, taken[i]);
+          fifo[lane].push_back(taken[i]);
+        if (fifo[lane].size() > 0)
+          apply_to_lane(lane, fifo[lane].pop_front());
       end
       return problem;
     endfunction
 
     function void apply_to_lane(int lane, message_t message);
       int key = quote_key(message.slot, message.side);
-      accepted_messages[lane]++;
       if (!lanes[lane].apply(message)) begin
         count_unexpected(lane);
         return;

@@ -7,7 +7,7 @@
 module rqd_decider
   import rqd_pkg::*;
 #(
-  parameter int CANDIDATES = 2
+  parameter int CANDIDATES = DECIDER_CANDIDATES
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

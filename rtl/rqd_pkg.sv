@@ -72,6 +72,9 @@ package rqd_pkg;
   localparam logic [1:0] KIND_CANCEL = 2'd1;
   localparam logic [1:0] KIND_REPRICE = 2'd2;
 
+  // candidate levels scored beside ours, 2 to 6; set from the first synthesis
+  localparam int DECIDER_CANDIDATES = 2;
+
   // configuration
   localparam int CFG_ADDR_WIDTH = 7;
   localparam int CFG_DATA_WIDTH = 24;
