@@ -5,3 +5,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004,rqd_decider,detailed placement,-224.9,-19545.9,10.8,0.100,,3925.5,33139
 005,rqd_decider,detailed placement,-225.3,-18990.8,10.1,0.099,,3749.2,31166
 006,rqd_lane,global placement,,,,0.100,,,
+007,rqd_decider,detailed placement,-29.2,-255.5,12.7,,,2866.1,22209
+008,rqd_top,detailed placement,-653.0,-1870955.9,-3.9,0.100,,4976.0,36936
+009,rqd_top,detailed placement,-175.1,-507372.4,5.5,0.100,,5134.3,38358
+010,rqd_top,detailed placement,-71.7,-68445.3,2.5,0.099,,5111.0,37928
+011,rqd_top,detailed placement,-2.8,-16.7,0.2,0.192,,5032.1,37080
+012,rqd_top,detailed placement,-3.4,-40.7,0.3,0.100,,5089.0,37776

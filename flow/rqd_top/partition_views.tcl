@@ -1,0 +1,46 @@
+# Abstract and timing view of a placed partition at one corner
+
+set name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_OUT)
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF typical TT} $corner]
+
+foreach threshold {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/asap7sc7p5t_${group}_${threshold}VT_${process}_nldm_*.lib*]] 0]
+  }
+  read_liberty [glob $platform/asap7sc7p5t_SEQ_${threshold}VT_${process}_nldm_*.lib]
+}
+# The SRAM has only a typical view, read under a name of each corner.
+if {$name eq "rqd_lane"} {
+  if {$corner eq "typical"} {
+    read_liberty $platform/fakeregfile_128x64.lib
+  } else {
+    read_liberty $root/build/platform/fakeregfile_128x64_$corner.lib
+  }
+}
+read_db $::env(VIEW_ODB)
+
+# The partition's functional constraints without its port drivers, because the timing
+# model would count the driving cell into every arc.
+set env(SIGNOFF_MODE) func
+set file [open $root/constraints/$name.sdc]
+set text [read $file]
+close $file
+regsub -all -line {^\s*set_driving_cell.*$} $text "" text
+set stripped $out/${name}_$corner.sdc
+set file [open $stripped w]
+puts $file $text
+close $file
+read_sdc $stripped
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$name.lef
+}

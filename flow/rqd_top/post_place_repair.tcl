@@ -1,0 +1,2 @@
+# Supplies of the buffers from the last setup repair
+global_connect
