@@ -182,7 +182,8 @@ def main():
             netlist.write("endmodule\n")
 
     # testbench
-    cycles = max(length for _, length, _ in chains) + arguments.extra
+    # Twice the longest chain, so that a whole chain's worth of pattern leaves every chain.
+    cycles = 2 * max(length for _, length, _ in chains) + arguments.extra
     lines = ["`timescale 1ns / 1ps", "", "module scan_tb;", ""]
     for name, (direction, msb, lsb) in ports.items():
         vector = f"[{msb}:{lsb}] " if msb is not None else ""
