@@ -125,23 +125,18 @@ foreach inst [$block getInsts] {
     fail [format "macro %s is %.2f um from the nearest core edge" $name [tcl::mathfunc::min {*}$gaps]]
   }
 
-  set keep_out [odb::Rect]
+  # keep-out: no placement row reaches into the halo, so no cell can be legalised there
   set margin [expr {int($halo * [$tech getDbUnitsPerMicron]) - 1}]
   set intruders 0
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMax] > [$box xMin] - $margin && [$other_box xMin] < [$box xMax] + $margin &&
-        [$other_box yMax] > [$box yMin] - $margin && [$other_box yMin] < [$box yMax] + $margin} {
-      if {![string match "TAPCELL*" [[$other getMaster] getName]] && ![string match "PHY_*" [$other getName]]} {
-        incr intruders
-      }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] > [$box xMin] - $margin && [$row_box xMin] < [$box xMax] + $margin &&
+        [$row_box yMax] > [$box yMin] - $margin && [$row_box yMin] < [$box yMax] + $margin} {
+      incr intruders
     }
   }
   if {$intruders > 0} {
-    fail "macro $name: $intruders cells inside its $halo um halo"
+    fail "macro $name: $intruders placement rows inside its $halo um halo"
   }
 }
 
