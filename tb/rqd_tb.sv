@@ -937,6 +937,162 @@ module rqd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // single changes at one quote
+
+  function automatic int free_handle(int lane);
+    int start = rng.below(RECORDS);
+    for (int i = 0; i < RECORDS; i++) begin
+      int handle = (start + i) % RECORDS;
+      if (!model.lanes[lane].records[handle].valid)
+        return handle;
+    end
+    return -1;
+  endfunction
+
+  // A message of others at (key, level) of a lane that moves the level's
+  // total code: an add that doubles the total, or a reduce that takes a
+  // saturated total below 49,152.
+  function automatic message_t total_change(int lane, int key, int level);
+    lane_model book = model.lanes[lane];
+    int total = book.totals[key][level];
+    int largest = -1;
+    if (queue_code(book.totals[key][level]) != 5'd31)
+      return make_message(TYPE_ADD, lane, key / 2, key % 2, level, free_handle(lane), (total == 0) ? 1 : total, 0);
+    for (int handle = 0; handle < RECORDS; handle++) begin
+      record_t record = book.records[handle];
+      if (record.valid && !record.own && record.slot == key / 2 && record.side == key % 2 && record.level == level)
+        if (largest < 0 || record.remaining > book.records[largest].remaining)
+          largest = handle;
+    end
+    if (largest < 0)
+      return make_message(TYPE_ORIGIN, lane, key / 2, key % 2, book.origin[key], 0, 0, 0);
+    if (total - 40000 < int'(book.records[largest].remaining))
+      return make_message(TYPE_REDUCE, lane, key / 2, key % 2, level, largest, total - 40000, 0);
+    return make_message(TYPE_DELETE, lane, key / 2, key % 2, level, largest, 0, 0);
+  endfunction
+
+  // Every level total of every (slot, side) of every lane changes alone, and
+  // the one update that follows must carry the new code. The update leaves
+  // while the lane is still writing that total, so a stale code would pass
+  // the history check. Our quote sits just below the level with the origin
+  // at our level. Only relative position 1 earns, and relative position 0
+  // costs, so the action is a reprice to that level and its score follows
+  // the total's fill factor.
+  task automatic check_total_updates();
+    decider_tables tables = new();
+
+    for (int side = 0; side < 2; side++) begin
+      tables.adverse[side][0] = 8'd1;
+      tables.edge_ticks[side][1] = 8'd100;
+    end
+    for (int code = 0; code < 32; code++)
+      tables.fill[code] = 8'(255 - 8 * code);
+    configure(tables);
+    run(edges_for_ring_cycles(12) + 40);
+
+    for (int key = 0; key < QUOTES; key++)
+      for (int level = 0; level < LEVELS; level++) begin
+        int below = (level + LEVELS - 1) % LEVELS;
+        int seen [LANES];
+        message_t change [LANES];
+
+        // our quote one level below, with the origin there
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_model book = model.lanes[lane];
+          int room = TOTAL_LIMIT - 1 - int'(book.totals[key][below]);
+          if (!book.quote_valid[key] || int'(book.quote_level[key]) != below) begin
+            if (book.quote_valid[key])
+              lane_script[lane].push_back(make_message(TYPE_DELETE, lane, key / 2, key % 2, book.quote_level[key], own_handle(lane, key), 0, 1));
+            lane_script[lane].push_back(make_message(TYPE_ADD, lane, key / 2, key % 2, below, free_handle(lane), (room < 500) ? room : 500, 1));
+          end
+          if (int'(book.origin[key]) != below)
+            lane_script[lane].push_back(make_message(TYPE_ORIGIN, lane, key / 2, key % 2, below, 0, 0, 0));
+        end
+        drain(20);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          update_t present = model.lanes[lane].state(key);
+          update_t changed = present;
+          change[lane] = total_change(lane, key, level);
+          if (change[lane].message_type == TYPE_ADD)
+            changed.totals[level] = queue_code(model.lanes[lane].totals[key][level] + change[lane].quantity);
+          else if (change[lane].message_type == TYPE_REDUCE)
+            changed.totals[level] = queue_code(model.lanes[lane].totals[key][level] - change[lane].quantity);
+          else if (change[lane].message_type == TYPE_DELETE)
+            changed.totals[level] = queue_code(model.lanes[lane].totals[key][level] - model.lanes[lane].records[change[lane].handle].remaining);
+          if (!model.lanes[lane].quote_valid[key] || model.same_action(tables.decide(present, lane), tables.decide(changed, lane)))
+            fail($sformatf("bench: lane %0d key %0d level %0d has no total change that shows", lane, key, level));
+          seen[lane] = model.actions_of[lane * QUOTES + key];
+          lane_script[lane].push_back(change[lane]);
+        end
+        drain(20);
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          string problem = model.check_final(lane * QUOTES + key);
+          int count = model.actions_of[lane * QUOTES + key] - seen[lane];
+          if (count != 1)
+            fail($sformatf("%0d actions for lane %0d key %0d after one total change at level %0d, expected 1", count, lane, key, level));
+          if (problem != "")
+            fail($sformatf("after one total change at level %0d: %s", level, problem));
+        end
+      end
+  endtask
+
+  // Best candidate scores at the edge of positive, with our order of size 1
+  // and every fill factor 1. Each key takes its own relative position by
+  // its origin:
+  //   keys 0, 1: ours 0, the first (bid) or second (ask) candidate 1, reprice
+  //   keys 2, 3: ours -256, the first candidate 0 and the second -256, cancel
+  //   keys 4, 5: ours -256, the first candidate -256 and the second 0, cancel
+  task automatic check_score_edges();
+    decider_tables tables = new();
+    int relative [6] = '{0, 0, 4, 4, 6, 6};
+    action_t expected [LANES][6];
+
+    tables.edge_ticks[0][1] = 8'd1;
+    tables.edge_ticks[1][2] = 8'd1;
+    for (int side = 0; side < 2; side++)
+      for (int position = 4; position <= 6; position++)
+        tables.adverse[side][position] = 8'd1;
+    for (int code = 0; code < 32; code++)
+      tables.fill[code] = 8'd1;
+    configure(tables);
+    run(edges_for_ring_cycles(12) + 40);
+
+    for (int key = 0; key < 6; key++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_model book = model.lanes[lane];
+        int level = book.quote_valid[key] ? int'(book.quote_level[key]) : 3;
+        int origin = (level - relative[key] + LEVELS) % LEVELS;
+        update_t rejoin = book.state(key);
+        bit wanted;
+        if (book.quote_valid[key])
+          lane_script[lane].push_back(make_message(TYPE_DELETE, lane, key / 2, key % 2, level, own_handle(lane, key), 0, 1));
+        lane_script[lane].push_back(make_message(TYPE_ORIGIN, lane, key / 2, key % 2, origin, 0, 0, 0));
+        lane_script[lane].push_back(make_message(TYPE_ADD, lane, key / 2, key % 2, level, free_handle(lane), 1, 1));
+        rejoin.epoch = rejoin.epoch + 1'b1;
+        rejoin.level = level[2:0];
+        rejoin.origin = origin[2:0];
+        rejoin.ahead = book.totals[key][level];
+        rejoin.size = 1;
+        expected[lane][key] = tables.decide(rejoin, lane);
+        if (key < 2)
+          wanted = expected[lane][key].kind == KIND_REPRICE && expected[lane][key].score == 38'd1 && expected[lane][key].target == 3'(level + 1 + key);
+        else
+          wanted = expected[lane][key].kind == KIND_CANCEL && $signed(expected[lane][key].score) == -38'sd256;
+        if (!wanted)
+          fail($sformatf("bench: lane %0d key %0d is not set up for its edge case", lane, key));
+      end
+      drain(20);
+    end
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int key = 0; key < 6; key++)
+        if (!model.has_action[lane * QUOTES + key] || !model.same_action(model.last_action[lane * QUOTES + key], expected[lane][key]))
+          fail($sformatf("lane %0d key %0d: wrong decision at a best candidate score of %0d: %s, expected %s", lane, key, (key < 2) ? 1 : 0, action_text(model.last_action[lane * QUOTES + key]), action_text(expected[lane][key])));
+  endtask
+
+  // ------------------------------------------------------------------
   // setups
 
   // our quote at 'level' behind 'ahead_orders' others, one order behind us
@@ -1080,24 +1236,41 @@ module rqd_tb;
     final_check("random");
   endtask
 
+  // a ladder origin that changes the quote's action, so that a lost update shows
+  function automatic int visible_origin(int lane, int key);
+    decider_tables tables = model.versions[model.versions.size() - 1];
+    update_t present = model.lanes[lane].state(key);
+    action_t action = tables.decide(present, lane);
+    int start = rng.below(LEVELS);
+    for (int i = 0; i < LEVELS; i++) begin
+      update_t moved = present;
+      moved.origin = 3'(start + i);
+      if (!model.same_action(action, tables.decide(moved, lane)))
+        return start + i;
+    end
+    return start;
+  endfunction
+
   // Every quote of every lane is flagged, starting at key 'first', while
-  // credits are withheld. Each lane then sends them in one round-robin pass,
+  // credits are withheld. The credits then return at the 'resume' pace, so
+  // the decider's input buffer stays full while updates keep arriving.
+  // Each lane sends its quotes in one round-robin pass,
   // after the few updates that were picked before the credits came back:
   // the keys rise and wrap at most once, to below the first of the pass.
-  task automatic check_send_order(int first);
+  task automatic check_send_order(int first, credit_t resume);
     credit_mode = CREDIT_NONE;
     run(100);
     for (int i = 0; i < QUOTES; i++)
       for (int lane = 0; lane < LANES; lane++) begin
         int key = (first + i) % QUOTES;
-        lane_script[lane].push_back(make_message(TYPE_ORIGIN, lane, key / 2, key % 2, rng.below(8), 0, 0, 0));
+        lane_script[lane].push_back(make_message(TYPE_ORIGIN, lane, key / 2, key % 2, visible_origin(lane, key), 0, 0, 0));
       end
     wait_scripts();
     run(100);
     record_action_edges = 1;
     action_edges.delete();
     action_keys.delete();
-    credit_mode = CREDIT_FULL;
+    credit_mode = resume;
     run(200);
     drain();
     record_action_edges = 0;
@@ -1182,8 +1355,8 @@ module rqd_tb;
     for (int lane = 1; lane < LANES; lane++)
       script_all_quotes(lane);
     drain();
-    check_send_order(0);
-    check_send_order(16);
+    check_send_order(0, CREDIT_FULL);
+    check_send_order(16, CREDIT_SLOW);
 
     // Round-robin: a quote flagged once must be sent while four others of
     // its lane change in every cycle. It may wait for the 31 other entries
@@ -1294,6 +1467,9 @@ module rqd_tb;
     lane_script[0].push_back(make_message(TYPE_EXECUTE, 0, 9, 1, 6, 300, 1000, 0));
     lane_script[0].push_back(make_message(TYPE_ADD, 0, 9, 1, 6, 302, 500, 1));
     drain();
+
+    check_total_updates();
+    check_score_edges();
 
     // every refused kind, on every lane
     for (int lane = 0; lane < LANES; lane++)
@@ -1523,6 +1699,12 @@ module rqd_tb;
     traffic = TRAFFIC_RANDOM;
     traffic_percent = 60;
     run(300);
+
+    // The last table write before the reset is the bid-side adverse cost at
+    // relative position 2, where the first quotes after the reset rest.
+    // They must still see every table at 0.
+    ring_write('h12, 77);
+    run(edges_for_ring_cycles(12) + 20);
 
     // rst_n alone, in mid-traffic, with action credits in flight
     if (outstanding() == 0)
