@@ -85,7 +85,7 @@ cycle message at the lane input                       expected
 2     execute, handle 0, level 0, quantity 1          rejected (no record), ``unexpected``
 ===== =============================================== =========================================
 
-Expected outcome: exactly two ``unexpected`` pulses, the total of level 0 stays 1, and every update carries level 0, queue ahead 0, our size 1 with no unknown bit. A visible variant for the testbench: cycle 0 an add of handle 1 at level 1 with quantity 100, cycle 1 an add of handle 2 at level 0 with quantity 50, cycle 2 an own add of handle 3 at level 1 with quantity 10. The update must carry level 1, queue ahead 100, our size 10 and the level 1 total code of 110.
+Expected outcome: exactly two ``unexpected`` pulses, the total of level 0 stays 1, and every update carries level 0, queue ahead 0, our size 1 with no unknown bit. A visible variant for the testbench: cycle 0 an add of handle 1 at level 1 with quantity 100, cycle 1 an add of handle 2 at level 0 with quantity 50, cycle 2 an own add of handle 3 at level 1 with quantity 10. The update must carry level 1, queue ahead 100, our size 10 and the level 1 total code of 110. Updates are not seen at the top's ports, so the testbench checks the first three through the action's score and the total through a rejoin at level 0, where level 1 is the first candidate (the sequences run).
 
 **Epoch wrap.** This case checks the boundary of the rest limit with the 12-bit epoch. Every message is one cycle after the one before, and N is the number of rejoins.
 

@@ -1093,6 +1093,170 @@ module rqd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // lane model counterexamples
+
+  // Only bid-side relative positions 0 to 2 are set, and fill falls with
+  // the queue code, so queue ahead, our size and a candidate's total each
+  // move the score at lane 0, slot 0 with the origin at 0.
+  function automatic decider_tables counterexample_tables();
+    decider_tables tables = new();
+    tables.edge_ticks[0][0] = 8'd100;
+    tables.edge_ticks[0][1] = 8'd120;
+    tables.edge_ticks[0][2] = 8'd10;
+    tables.adverse[0][0] = 8'd80;
+    for (int code = 0; code < 32; code++)
+      tables.fill[code] = 8'(255 - 8 * code);
+    tables.penalty = 24'd50000;
+    tables.hysteresis = 24'd1000;
+    return tables;
+  endfunction
+
+  // a state of lane 0, slot 0, bid side, written out by hand
+  function automatic update_t bid_state(int level, int ahead, int size, int epoch);
+    update_t state = '0;
+    state.level = 3'(level);
+    state.ahead = 20'(ahead);
+    state.size = 20'(size);
+    state.epoch = 12'(epoch);
+    return state;
+  endfunction
+
+  task automatic send_back_to_back(message_t messages [$]);
+    foreach (messages[i]) begin
+      send(0, messages[i]);
+      tick();
+    end
+  endtask
+
+  function automatic void must_show(decider_tables tables, update_t state, update_t wrong, string what);
+    if (model.same_action(tables.decide(state, 0), tables.decide(wrong, 0)))
+      fail({"bench: the counterexample tables do not show ", what});
+  endfunction
+
+  // The model must hold the state of the case, and the last action of the
+  // quote must be its decision. A count below 0 is not checked.
+  function automatic void expect_bid_action(string name, decider_tables tables, update_t state, int actions_before, int count);
+    int key = quote_key(0, 0);
+    action_t expected = tables.decide(state, 0);
+    int seen = model.actions_of[key] - actions_before;
+    expected.sequence_number = model.last_action[key].sequence_number;
+    if (!model.lanes[0].quote_valid[key] || model.lanes[0].state(key) != state)
+      fail($sformatf("bench: %s: the model holds ahead %0d size %0d epoch %0d", name, model.lanes[0].quote_ahead[key],
+                     model.lanes[0].quote_size[key], model.lanes[0].epoch[key]));
+    if (count >= 0 && seen != count)
+      fail($sformatf("%s: %0d actions for the quote, expected %0d", name, seen, count));
+    if (seen == 0)
+      fail($sformatf("%s: no action for the quote", name));
+    else if (!model.same_action(model.last_action[key], expected))
+      fail($sformatf("%s: action %s, expected %s", name, action_text(model.last_action[key]), action_text(expected)));
+  endfunction
+
+  // One forwarding stage would let the third of three back-to-back
+  // messages read a word in the cycle in which the first writes it.
+  task automatic check_forwarding_case(decider_tables tables);
+    int key = quote_key(0, 0);
+    int actions_before;
+    bit [23:0] count;
+    update_t state;
+    update_t wrong;
+
+    // our join, then an add of the live handle and an execute of an empty record
+    actions_before = model.actions_of[key];
+    send_back_to_back('{make_message(TYPE_ADD, 0, 0, 0, 0, 1, 1, 1),
+                        make_message(TYPE_ADD, 0, 0, 0, 0, 1, 1, 0),
+                        make_message(TYPE_EXECUTE, 0, 0, 0, 0, 0, 1, 0)});
+    drain(40);
+    state = bid_state(0, 0, 1, 1);
+    state.totals[0] = queue_code(1);
+    wrong = state;
+    wrong.ahead = 1;
+    must_show(tables, state, wrong, "queue ahead 0");
+    wrong = state;
+    wrong.size = 2;
+    must_show(tables, state, wrong, "our size 1");
+    expect_bid_action("refused messages after our join", tables, state, actions_before, 1);
+    run(edges_for_ring_cycles(20));
+    ring_read('h81, count);
+    if (count != 24'd2)
+      fail($sformatf("lane 0 unexpected count %0d after two refused messages, expected 2", count));
+    lane_script[0].push_back(make_message(TYPE_DELETE, 0, 0, 0, 0, 1, 0, 1));
+    drain(40);
+
+    // an add at our level, one at another level, then our join
+    actions_before = model.actions_of[key];
+    send_back_to_back('{make_message(TYPE_ADD, 0, 0, 0, 1, 1, 100, 0),
+                        make_message(TYPE_ADD, 0, 0, 0, 0, 2, 50, 0),
+                        make_message(TYPE_ADD, 0, 0, 0, 1, 3, 10, 1)});
+    drain(40);
+    state = bid_state(1, 100, 10, 2);
+    state.totals[0] = queue_code(50);
+    state.totals[1] = queue_code(110);
+    wrong = state;
+    wrong.ahead = 0;
+    must_show(tables, state, wrong, "queue ahead 100");
+    wrong = state;
+    wrong.size = 11;
+    must_show(tables, state, wrong, "our size 10");
+    expect_bid_action("our join two messages after an add at its level", tables, state, actions_before, 1);
+
+    // The action at our level never reads that level's total, so the
+    // total of 110 shows once our order leaves it (100) and we rejoin
+    // at level 0, where level 1 is the first candidate.
+    actions_before = model.actions_of[key];
+    send_back_to_back('{make_message(TYPE_DELETE, 0, 0, 0, 1, 3, 0, 1),
+                        make_message(TYPE_ADD, 0, 0, 0, 0, 4, 10, 1)});
+    drain(40);
+    state = bid_state(0, 50, 10, 3);
+    state.totals[0] = queue_code(60);
+    state.totals[1] = queue_code(100);
+    wrong = state;
+    wrong.totals[1] = queue_code(0);
+    must_show(tables, state, wrong, "a level 1 total of 100");
+    expect_bid_action("rejoin below the level of 110", tables, state, actions_before, 1);
+
+    // empty book for the next case
+    lane_script[0].push_back(make_message(TYPE_DELETE, 0, 0, 0, 0, 4, 0, 1));
+    lane_script[0].push_back(make_message(TYPE_DELETE, 0, 0, 0, 1, 1, 0, 0));
+    lane_script[0].push_back(make_message(TYPE_DELETE, 0, 0, 0, 0, 2, 0, 0));
+    drain(40);
+  endtask
+
+  // An order that arrived behind our quote leaves after 4,095 of our
+  // joins, the most that the book builder allows, so the epoch has not
+  // come back to the order's own and the order counts as ahead. Queue
+  // ahead falls from 2 to 1.
+  task automatic check_epoch_wrap(decider_tables tables);
+    int key = quote_key(0, 0);
+    int rejoins = EPOCHS - 2;
+    int first_epoch = model.lanes[0].epoch[key];
+    int actions_before = model.actions_of[key];
+    message_t messages [$];
+    update_t state;
+    update_t wrong;
+
+    messages.push_back(make_message(TYPE_ADD, 0, 0, 0, 0, 1, 1, 0));
+    messages.push_back(make_message(TYPE_ADD, 0, 0, 0, 0, 2, 1, 1));
+    messages.push_back(make_message(TYPE_ADD, 0, 0, 0, 0, 0, 1, 0));
+    messages.push_back(make_message(TYPE_EXECUTE, 0, 0, 0, 0, 2, 1, 1));
+    repeat (rejoins) begin
+      messages.push_back(make_message(TYPE_ADD, 0, 0, 0, 0, 2, 1, 1));
+      messages.push_back(make_message(TYPE_EXECUTE, 0, 0, 0, 0, 2, 1, 1));
+    end
+    messages.push_back(make_message(TYPE_ADD, 0, 0, 0, 0, 2, 1, 1));
+    messages.push_back(make_message(TYPE_EXECUTE, 0, 0, 0, 0, 0, 1, 0));
+    send_back_to_back(messages);
+    drain(40);
+    $display("epoch wrap: %0d joins, %0d actions for the quote", rejoins + 2, model.actions_of[key] - actions_before);
+
+    state = bid_state(0, 1, 1, first_epoch + rejoins + 2);
+    state.totals[0] = queue_code(2);
+    wrong = state;
+    wrong.ahead = 2;
+    must_show(tables, state, wrong, "queue ahead 1");
+    expect_bid_action($sformatf("order behind us leaving after %0d joins", rejoins + 1), tables, state, actions_before, -1);
+  endtask
+
+  // ------------------------------------------------------------------
   // setups
 
   // our quote at 'level' behind 'ahead_orders' others, one order behind us
@@ -1396,6 +1560,12 @@ module rqd_tb;
   task automatic test_sequences();
     int base;
     int expected_unexpected [LANES];
+
+    // the lane model's counterexamples, while lane 0 has seen no message
+    configure(counterexample_tables());
+    run(edges_for_ring_cycles(12) + 40);
+    check_forwarding_case(counterexample_tables());
+    check_epoch_wrap(counterexample_tables());
 
     configure(standard_tables());
 
