@@ -59,6 +59,91 @@ top-place: top-floorplan
 	$(TOP_ORFS) place place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 
+# Partition views for the clock tree. Before its own tree a partition's clock pin carries
+# its whole clock net (2 pF in a lane), and after it one buffer. The views come from the
+# partition's tree where it has one and from an estimate of that tree otherwise.
+TOP_CLOCK_VIEWS := $(TOP_BUILD)/views/clock
+partition_tree = $(BUILD)/$(1)/results/asap7/$(1)/base/4_cts.odb
+
+top-clock-views:
+	for name in $(TOP_PARTITIONS); do \
+	  out=$(TOP_CLOCK_VIEWS)/$$name; mkdir -p $$out; \
+	  if [ -f $(call partition_tree,$$name) ]; then \
+	    echo "$$name: own tree" > $$out/source.txt; cp $(call partition_tree,$$name) $$out/$${name}_tree.odb; \
+	  else \
+	    echo "$$name: estimated tree" > $$out/source.txt; \
+	    ESTIMATE_NAME=$$name ESTIMATE_IN=$(BUILD)/$$name/placed.odb ESTIMATE_OUT=$$out/$${name}_tree.odb \
+	      openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/clock_estimate.tcl > $$out/estimate.log 2>&1 || exit 1; \
+	  fi; \
+	  for corner in slow fast typical; do \
+	    VIEW_NAME=$$name VIEW_ODB=$$out/$${name}_tree.odb VIEW_CORNER=$$corner VIEW_OUT=$$out \
+	      openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/clock_views.tcl \
+	      > $$out/$${name}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+
+# The tree starts from the placement after its last setup repair. The H-tree goes in
+# ahead of the builder (htree.tcl), and repair follows it (post_cts.tcl).
+top-cts: TOP_VIEWS = $(TOP_CLOCK_VIEWS)
+top-cts:
+	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
+
+# Tap report at each corner, one corner a session. Each partition's own insertion delay is
+# measured first where the partition has built its tree.
+TOP_TAPS := $(TOP_BUILD)/taps
+TOP_CORNERS := slow typical fast
+top_tap_report = TAP_CORNER=$(2) TAP_ODB=$(1) TAP_VIEWS=$(abspath $(TOP_CLOCK_VIEWS)) TAP_INSERTION=$(abspath $(TOP_TAPS)) \
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/tap_report.tcl
+
+top-tap-report:
+	mkdir -p $(TOP_TAPS)
+	rm -f $(TOP_TAPS)/*.txt
+	for name in $(TOP_PARTITIONS); do \
+	  if [ -f $(call partition_tree,$$name) ]; then \
+	    for corner in $(TOP_CORNERS); do \
+	      INSERTION_NAME=$$name INSERTION_ODB=$(call partition_tree,$$name) INSERTION_CORNER=$$corner \
+	        INSERTION_OUT=$(TOP_TAPS)/$${name}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	        openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/partition_insertion.tcl \
+	        > $(TOP_TAPS)/$${name}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	  fi; \
+	done
+	status=0; \
+	for corner in $(TOP_CORNERS); do \
+	  $(call top_tap_report,$(TOP_BUILD)/cts.odb,$$corner) > $(TOP_TAPS)/tap_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^tap report/,$$p' $(TOP_TAPS)/tap_$$corner.log; \
+	done; \
+	exit $$status
+
+# The tap report must fail on a copy of the tree with one lane's branch buffer moved away.
+top-tap-selftest:
+	mkdir -p $(TOP_TAPS)
+	FAULT_IN=$(TOP_BUILD)/cts.odb FAULT_OUT=$(TOP_TAPS)/moved_branch.odb \
+	  openroad -no_init -exit flow/rqd_top/tap_fault.tcl > $(TOP_TAPS)/moved_branch.log 2>&1
+	if $(call top_tap_report,$(TOP_TAPS)/moved_branch.odb,slow) > $(TOP_TAPS)/selftest.log 2>&1; then \
+	  echo "tap report passed a tree with a moved branch buffer"; exit 1; \
+	fi
+	grep -E "^(u_lane0|partition tap spread|FAIL)" $(TOP_TAPS)/selftest.log
+
+# Global route of the tree and the top's nets, with the trunk on M6 and M7. Repair after
+# global routing waits until the scan enable paths into the ring are constrained apart.
+top-grt: TOP_VIEWS = $(TOP_CLOCK_VIEWS)
+top-grt:
+	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+
+# Global route without the flow's pin access, and the picture of the tree
+top-grt-check:
+	TOP_ODB=$(TOP_BUILD)/cts.odb TOP_GRT_ODB=$(TOP_BUILD)/grt_check.odb TOP_VIEWS=$(abspath $(TOP_CLOCK_VIEWS)) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/global_route_check.tcl \
+	  > $(TOP_BUILD)/grt_check.log 2>&1
+	grep -E "^trunk|^Total" $(TOP_BUILD)/grt_check.log
+
+top-htree-image:
+	TOP_ODB=$(TOP_BUILD)/grt_check.odb TOP_IMAGE=runs/rqd_top_htree.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/rqd_top/htree_image.tcl
+
 top-report:
 	SIGNOFF_MODE=func TOP_ODB=$(TOP_BUILD)/placed.odb TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
 	  openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/report.tcl \
@@ -71,4 +156,5 @@ top-image:
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-tap-report top-tap-selftest \
+	top-grt top-grt-check top-htree-image top-report top-image top-clean

@@ -11,3 +11,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010,rqd_top,detailed placement,-71.7,-68445.3,2.5,0.099,,5111.0,37928
 011,rqd_top,detailed placement,-2.8,-16.7,0.2,0.192,,5032.1,37080
 012,rqd_top,detailed placement,-3.4,-40.7,0.3,0.100,,5089.0,37776
+101,rqd_lane,clock tree,0.0,0.0,10.0,,,3610.2,26253
+101,rqd_lane,global route,-6.4,-56.1,10.1,0,,3626.6,26350
+101,rqd_lane,sign-off,-8.3,-24.0,-15.6,0,0,3626.6,26350
+013,rqd_top,clock tree,-105.5,-157198.6,7.0,,,5332.8,39737
+014,rqd_top,global route,,,,48,,5332.8,39737
+015,rqd_top,clock tree,-127.1,-166945.7,5.7,,,5335.1,39758
+015,rqd_top,global route,,,,0,,5335.1,39758

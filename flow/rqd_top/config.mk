@@ -54,6 +54,14 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/post_place_repair.tcl
 export SETUP_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/htree.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TOP_SDC = $(RQD_ROOT)/constraints/rqd_top.sdc
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
