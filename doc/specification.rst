@@ -84,6 +84,8 @@ insertion delay             595 ps     port budgets count from the mean arrival
 
 The clock gates sit at the root, one per lane, one for the decider and one for the top logic that can stop (crossbar slices and arbiter). A gate enable must open the gate for the very edge that first needs it. It is therefore computed from next state (for a lane, a message in the feed registers addressed to it) and registered by an ordinary flop at the common leaf latency, and held four cycles after its last cause. The enable flop is clocked at the leaf, about 500 ps after the root edge, and the gate's latch needs the enable before the next root edge, so the gating check has about 970 - 500 - 100 = 370 ps for the flop's output and the wire to the root. A gate stays open while a credit is outstanding toward its partition, so that no returning credit meets a stopped clock. Every gate is open while ``scan_en`` is high.
 
+Apart from these six root gates, each entry of a crossbar FIFO and of an update buffer is written through a clock gate of its own (86 gates in all). ASAP7 has no flop with an enable, so a plain register file would pay a hold multiplexer for each of its 4,272 stored bits, and the top's own logic would exceed its cell ceiling (35,895 cells against 30,000). These write gates sit inside the top logic's tree, below its tap, and are balanced by the tree builder like any other sink.
+
 Port budgets
 ~~~~~~~~~~~~
 

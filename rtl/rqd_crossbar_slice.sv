@@ -10,6 +10,7 @@ module rqd_crossbar_slice
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [LANES-1:0]                 feed_valid,
   input  logic [LANES-1:0][KEPT_WIDTH-1:0] feed_data,
   input  logic                             lane_ready,
@@ -138,12 +139,28 @@ module rqd_crossbar_slice
   end
 
   // FIFO storage
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < SLICE_DEPTH; entry++) begin
-      if (bank_write[entry % LANES] && entry_write[entry % LANES] == (POINTER_WIDTH-2)'(entry / LANES)) begin
-        fifo[entry] <= bank_data[entry % LANES];
-      end
+  // Each entry is clocked through its own write gate instead of a hold multiplexer, since
+  // the kit has no enable flop. The gate latches its enable while the clock is low, so the
+  // write decode must settle by the rising edge like the data.
+  for (genvar entry = 0; entry < SLICE_DEPTH; entry++) begin : g_entry
+    logic write_enable;
+    logic write_clk;
+    logic [MSG_WIDTH-1:0] word;
+
+    assign write_enable = bank_write[entry % LANES] && entry_write[entry % LANES] == (POINTER_WIDTH-2)'(entry / LANES);
+
+    rqd_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      word <= bank_data[entry % LANES];
     end
+
+    assign fifo[entry] = word;
   end
 
   // FIFO pointers and output register

@@ -185,6 +185,7 @@ module rqd_top
     ) u_slice (
       .clk          (top_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .feed_valid   (feed_valid),
       .feed_data    (feed_data),
       .lane_ready   (ready[lane]),
@@ -232,6 +233,7 @@ module rqd_top
   rqd_update_arbiter u_arbiter (
     .clk                (top_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .upd_valid          (lane_upd_valid),
     .upd_data           (lane_upd_data),
     .discard            (resync_wait),

@@ -7,6 +7,7 @@ module rqd_update_arbiter
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic [LANES-1:0]                upd_valid,
   input  logic [LANES-1:0][UPD_WIDTH-1:0] upd_data,
   input  logic [LANES-1:0]                discard,
@@ -130,10 +131,26 @@ module rqd_update_arbiter
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        buffer[lane][write_pointer[lane]] <= upd_data[lane];
+    // One write gate per entry takes the place of the hold multiplexer.
+    for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+      logic write_enable;
+      logic write_clk;
+      logic [UPD_WIDTH-1:0] word;
+
+      assign write_enable = push && write_pointer[lane] == POINTER_WIDTH'(entry);
+
+      rqd_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        word <= upd_data[lane];
       end
+
+      assign buffer[lane][entry] = word;
     end
   end
 

@@ -9,7 +9,8 @@ set decider [[$block findInst u_decider] getBBox]
 set centre [expr {([$decider xMin] + [$decider xMax]) / 2}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [regexp {^(u_lane_gate[0-9]+|u_decider_gate|u_top_gate)\.} [$inst getName]]} {
     lappend gates $inst
   }
 }

@@ -112,7 +112,8 @@ foreach {side check} {max setup min hold} {
 # next root edge.
 puts ""
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] &&
+      [regexp {^(u_lane_gate[0-9]+|u_decider_gate|u_top_gate)\.} [$inst getName]]} {
     set path [find_timing_paths -to [get_pins [$inst getName]/ENA] -path_delay max]
     puts [format "gating check %-22s slack %7.1f ps" [$inst getName] [get_property $path slack]]
   }
