@@ -15,6 +15,6 @@ include flow/partition.mk
 include flow/top.mk
 include flow/ci.mk
 include checks/checks.mk
--include flow/backend.mk
+include flow/backend.mk
 
 .PHONY: help
