@@ -57,6 +57,20 @@ The crossbar has one slice per lane. A slice writes every message of the cycle f
 
 The ring is a chain of register nodes on ``ring_clk`` in the south part of the centre column. Configuration writes reach the decider by a four-phase request-acknowledge handshake with held data. Status reaches the ring by a snapshot handshake that repeats without pause, so a read is answered at once from a copy that is at most 16 ring cycles old.
 
+Cell counts
+-----------
+
+The counts below are those of the flow's synthesis at the slow corner, buffers included. Every level came out well above the plan's estimate, because the lane's quote and ladder registers and the top's FIFOs are registers without enables in ASAP7, and each stored bit pays a multiplexer and often an inverter beside its flop. ``CANDIDATES`` was set to 2, its lowest accepted value, to come nearest the planned total.
+
+=========== ========== ========== ===========================================
+level       planned    measured   run
+=========== ========== ========== ===========================================
+lane        20,000     29,062     001 (each of four copies)
+decider     22,000     20,652     007 (27,321 with four candidates, run 003)
+top         10,000     25,018     016 (35,895 before write gates, run 012)
+total       112,000    161,918
+=========== ========== ========== ===========================================
+
 Clocks and resets
 -----------------
 

@@ -20,3 +20,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 015,rqd_top,global route,,,,0,,5335.1,39758
 102,rqd_lane,global route,10.3,0.0,10.1,0,,3633.7,26402
 102,rqd_lane,GDS,11.9,0.0,1.3,0,0,3633.7,26402
+016,rqd_top,synthesis,,,,,,3452.9,25018

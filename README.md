@@ -4,29 +4,36 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Placed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_placed.png)
 
-**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. Clock trees, routing, GDS and the full sign-off run are still to come, so most targets below have no measured figure yet.
+**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. The lane has been through its clock tree, routing and GDS and one full sign-off run, which failed on setup by 8.3 ps, on shift-mode hold by 15.6 ps and on two scan ports without a buffer (run 101). The top has its H-tree and clock tree on the placed partitions' views. The decider has no clock tree yet, and no level has passed sign-off.
 
 ## Targets and measured results
 
-Figures are from the placed databases with ideal clocks and placement parasitics, and every path through an SRAM rests on its typical-only Liberty view (derated 10%), so all timing figures are estimates.
+Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's figures rest on abstracts of the placed partitions, so those timing figures are estimates. "Placed" figures use ideal clocks and placement parasitics.
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | +1.7 ps (placed) | -29.2 ps (placed) | -3.4 ps (placed) | 002, 007, 012 |
-| hold at SS and FF, 8 ps uncertainty | +1.2 ps FF (placed, ideal clock) | +12.7 ps FF (placed, ideal clock) | +0.3 ps FF (placed, ideal clock) | 002, 007, 012 |
-| feed input 390 ps, action output 485 ps, ring 40% | partition budgets 485 ps | partition budgets 485 ps | in the SDC; early sign-off passes | early runs |
-| utilisation 54% lanes, 60% decider (final) | 50.9% placed | 59.2% placed | 31.2% outside partitions | 002, 007, 012 |
-| tap spread 20 ps, core skew 100 ps, insertion 595 ps | not built | not built | not built | |
-| hold buffers under 10% of cell area | not measured | not measured | not measured | |
+| setup at SS, 5% OCV, 30 ps uncertainty | -8.3 ps signed off (run 101); +11.9 ps after the repair of run 102 | -29.2 ps placed | -80.6 ps after the tree | 101, 102, 007, 015 |
+| hold at SS and FF, 8 ps uncertainty | func +2.1 ps FF, shift -15.6 ps (101); +1.3 ps FF (102) | +12.7 ps FF placed | +7.1 ps FF after the tree | 101, 102, 007, 015 |
+| feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC; early sign-off passes | CI |
+| utilisation 54% lanes, 60% decider | 52.4% final | 59.2% placed | | 101, 007 |
+| tap spread 20 ps | | | 3.4 ps SS, 1.9 TT, 1.1 FF | 015 |
+| core skew 100 ps | 18.8 ps inside the lane | | 79.6 ps in the top; about 104 ps across levels (estimate) | 101, 015 |
+| insertion delay 595 ps | 191.5 ps from the lane's pin (SS) | | top mean 417 ps; lane registers about 460 ps (SS) | 101, 015 |
+| hold buffers under 10% of cell area | 0.74% | | | 101 |
 | idle power at most 15% of full load | not measured | | | |
-| SLVT at most 28% of cells | 1.6% | 11.6% | 18.5% | 002, 007, 012 |
-| static IR drop 3% per rail (1% partition, 2% top) | not measured | not measured | not measured | |
+| SLVT at most 28% of cells | 1.6% placed | 11.6% placed | 18.5% placed | 002, 007, 012 |
+| static IR drop, 1% in a partition and 2% in the top | 0.35% | not measured | not measured | 101 |
+| DRC and LVS | 0 markers beyond a stock block's; LVS passes | | | 101 |
 | one decision and one lane message per cycle | 1.0 messages per cycle | 1.0 actions per cycle | | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
 | flat timing across levels with extracted parasitics | not run | | | |
-| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,652 | 35,895 | 001, 007, 012 |
+| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,652 | 25,018 | 001, 007, 016 |
 
-The cell counts are well above the plan at every level. `CANDIDATES`, which sets the decider's size, therefore takes its lowest accepted value, 2. The top's own logic exceeds the size allowed by the locked ceiling, and that miss is listed in `signoff/pending`.
+The cell counts are above the plan at every level, so `CANDIDATES`, which sets the decider's size, takes its lowest accepted value, 2. The specification's Cell counts section gives the reasons. The misses are listed in `signoff/pending`.
+
+The figures come from these sources: the lane's RTL as of commit b56a377 (unchanged since), the decider's as of commit 687c38f, and the top's as of commit 76e7ef2 for run 016 and of commit ed5234b for runs 012 to 015, which predate the top's write clock gates.
+
+The project's own checks: the four-state reset simulation passes on the RTL and the synthesised netlists, and the scan shift simulation passes on the placed netlists of all three levels. Both fail on their planted faults. The Murphi models of the lane pass (`make model`, outside CI).
 
 ## Repository
 
