@@ -12,7 +12,7 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | -8.3 ps signed off (run 101); +11.9 ps after the repair of run 102 | -29.2 ps placed | -80.6 ps after the tree | 101, 102, 007, 015 |
+| setup at SS, 5% OCV, 30 ps uncertainty | -8.3 ps signed off (run 101); +11.9 ps after the repair of run 102 | -29.2 ps placed | -0.8 ps placed (017); -80.6 ps after the tree on the earlier netlist (015) | 101, 102, 007, 017, 015 |
 | hold at SS and FF, 8 ps uncertainty | func +2.1 ps FF, shift -15.6 ps (101); +1.3 ps FF (102) | +12.7 ps FF placed | +7.1 ps FF after the tree | 101, 102, 007, 015 |
 | feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC; early sign-off passes | CI |
 | utilisation 54% lanes, 60% decider | 52.4% final | 59.2% placed | | 101, 007 |
@@ -21,17 +21,17 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 | insertion delay 595 ps | 191.5 ps from the lane's pin (SS) | | top mean 417 ps; lane registers about 460 ps (SS) | 101, 015 |
 | hold buffers under 10% of cell area | 0.74% | | | 101 |
 | idle power at most 15% of full load | not measured | | | |
-| SLVT at most 28% of cells | 1.6% placed | 11.6% placed | 18.5% placed | 002, 007, 012 |
+| SLVT at most 28% of cells | 1.6% placed | 11.6% placed | 11.9% placed | 002, 007, 017 |
 | static IR drop, 1% in a partition and 2% in the top | 0.35% | not measured | not measured | 101 |
 | DRC and LVS | 0 markers beyond a stock block's; LVS passes | | | 101 |
 | one decision and one lane message per cycle | 1.0 messages per cycle | 1.0 actions per cycle | | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
 | flat timing across levels with extracted parasitics | not run | | | |
-| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,652 | 25,018 | 001, 007, 016 |
+| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,652 | 25,018 (25,592 placed) | 001, 007, 016, 017 |
 
 The cell counts are above the plan at every level, so `CANDIDATES`, which sets the decider's size, takes its lowest accepted value, 2. The specification's Cell counts section gives the reasons. The misses are listed in `signoff/pending`.
 
-The figures come from these sources: the lane's RTL as of commit b56a377 (unchanged since), the decider's as of commit 687c38f, and the top's as of commit 76e7ef2 for run 016 and of commit ed5234b for runs 012 to 015, which predate the top's write clock gates.
+The figures come from these sources: the lane's RTL as of commit b56a377 (unchanged since), the decider's as of commit 687c38f, and the top's as of commit 76e7ef2 for run 016 and of commit ed5234b for runs 012 to 015, which predate the top's write clock gates. Run 017 places the gated netlist of commit 76e7ef2.
 
 The project's own checks: the four-state reset simulation passes on the RTL and the synthesised netlists, and the scan shift simulation passes on the placed netlists of all three levels. Both fail on their planted faults. The Murphi models of the lane pass (`make model`, outside CI).
 
