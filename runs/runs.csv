@@ -22,3 +22,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 102,rqd_lane,GDS,11.9,0.0,1.3,0,0,3633.7,26402
 016,rqd_top,synthesis,,,,,,3452.9,25018
 017,rqd_top,detailed placement,-0.8,-2.9,5.5,,,3950.2,25592
+103,rqd_lane,sign-off,11.9,0.0,1.3,0,0,3633.7,26402
+018,rqd_decider,GDS,-33.2,,8.9,0,0,,23450

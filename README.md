@@ -4,7 +4,7 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Placed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_placed.png)
 
-**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. The lane has been through its clock tree, routing and GDS and one full sign-off run, which failed on setup by 8.3 ps, on shift-mode hold by 15.6 ps and on two scan ports without a buffer (run 101). The top has its H-tree and clock tree on the placed partitions' views. The decider has no clock tree yet, and no level has passed sign-off.
+**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. The lane has been through its clock tree, routing and GDS and two full sign-off runs. In the second (run 103) every check but one passes: `scan_out[0]` has no port buffer. The decider is routed with setup 33 ps short at SS (run 018). The top has its H-tree and clock tree on the placed partitions' views. No level has passed sign-off.
 
 ## Targets and measured results
 
@@ -12,18 +12,18 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | -8.3 ps signed off (run 101); +11.9 ps after the repair of run 102 | -29.2 ps placed | -0.8 ps placed (017); -80.6 ps after the tree on the earlier netlist (015) | 101, 102, 007, 017, 015 |
-| hold at SS and FF, 8 ps uncertainty | func +2.1 ps FF, shift -15.6 ps (101); +1.3 ps FF (102) | +12.7 ps FF placed | +7.1 ps FF after the tree | 101, 102, 007, 015 |
+| setup at SS, 5% OCV, 30 ps uncertainty | +11.9 ps, sign-off slack passes (run 103) | -33.2 ps routed (018) | -0.8 ps placed (017); -80.6 ps after the tree on the earlier netlist (015) | 103, 018, 017, 015 |
+| hold at SS and FF, 8 ps uncertainty | +1.3 ps FF in func and shift (103) | +8.9 ps FF routed (018) | +7.1 ps FF after the tree | 103, 018, 015 |
 | feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC; early sign-off passes | CI |
-| utilisation 54% lanes, 60% decider | 52.4% final | 59.2% placed | | 101, 007 |
+| utilisation 54% lanes, 60% decider | 52.4% final | 61.5% final | | 101, 018 |
 | tap spread 20 ps | | | 3.4 ps SS, 1.9 TT, 1.1 FF | 015 |
-| core skew 100 ps | 18.8 ps inside the lane | | 79.6 ps in the top; about 104 ps across levels (estimate) | 101, 015 |
-| insertion delay 595 ps | 191.5 ps from the lane's pin (SS) | | top mean 417 ps; lane registers about 460 ps (SS) | 101, 015 |
+| core skew 100 ps | 18.8 ps inside the lane | 11.8 ps inside the decider | 79.6 ps in the top; about 104 ps across levels (estimate) | 101, 018, 015 |
+| insertion delay 595 ps | 191.5 ps from the lane's pin (SS) | 149.6 ps from its pin (SS) | top mean 417 ps; lane registers about 460 ps (SS) | 101, 018, 015 |
 | hold buffers under 10% of cell area | 0.74% | | | 101 |
 | idle power at most 15% of full load | not measured | | | |
-| SLVT at most 28% of cells | 1.6% placed | 11.6% placed | 11.9% placed | 002, 007, 017 |
+| SLVT at most 28% of cells | 4.7% final | 19.5% final | 11.9% placed | 103, 018, 017 |
 | static IR drop, 1% in a partition and 2% in the top | 0.35% | not measured | not measured | 101 |
-| DRC and LVS | 0 markers beyond a stock block's; LVS passes | | | 101 |
+| DRC and LVS | 0 markers beyond a stock block's; LVS passes | 0 router violations | | 103, 018 |
 | one decision and one lane message per cycle | 1.0 messages per cycle | 1.0 actions per cycle | | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
 | flat timing across levels with extracted parasitics | not run | | | |
