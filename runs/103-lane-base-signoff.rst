@@ -27,3 +27,7 @@ router violations               0            0
 sign-off checks passed          25           25 (slack passes)
 open items                      slack, electrical, record   electrical
 =============================== ============ ============
+
+With the two rows removed, the same run without ``--record`` gave::
+
+    SIGNOFF OPEN rqd_lane (not signed off): 27 passed; open: electrical

@@ -4,7 +4,7 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Placed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_placed.png)
 
-**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. The lane has been through its clock tree, routing and GDS and two full sign-off runs. In the second (run 103) every check but one passes: `scan_out[0]` has no port buffer. The decider is routed with setup 33 ps short at SS (run 018). The top has its H-tree and clock tree on the placed partitions' views. No level has passed sign-off.
+**Status: not signed off.** Every level is placed on its designed floorplan with the real clock. The lane has been through its clock tree, routing and GDS and two full sign-off runs. In the second (run 103) every check but one passes, and the verdict is SIGNOFF OPEN with one listed miss: `scan_out[0]` has no port buffer. The decider is routed with setup 33 ps short at SS (run 018). The top has its H-tree and clock tree on the placed partitions' views. No level has passed sign-off.
 
 ## Targets and measured results
 
