@@ -7,7 +7,7 @@ THREADS ?= 4
 BUILD := build
 
 help:
-	@echo "make bench | model | synth | place | signoff | views | ci"
+	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-cts | xreset | scan-shift"
 
 include tb/bench.mk
 include model/model.mk

@@ -37,8 +37,8 @@ The project's own checks: the four-state reset simulation passes on the RTL and 
 
 ## Known gaps
 
-* Eight mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; `tb/survivors.rst` gives the reason for each.
-* Icarus rejects some of the RTL's packed-array selects, so the four-state reset check runs the RTL as a word-level Yosys netlist, which treats every `if` as a multiplexer (doc/checks.rst).
+* Eight mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; the testbench's list of survivors (Surviving mutants) gives the reason for each.
+* Icarus rejects some of the RTL's packed-array selects, so the four-state reset check runs the RTL as a word-level Yosys netlist, which treats every `if` as a multiplexer (see Reset and scan simulations).
 * The flow's own SDC leaves `scan_en` free, so repair spends effort on scan-enable paths that sign-off times only in shift mode, and its minimum input delay is the func mode's 30 ps, which hid a shift-mode hold miss in the lane (run 101). The lane's back end works round both after global route (run 102).
 * The top's H-tree was built before the write clock gates, and the lanes' own trees reach their registers 43 ps after the top's mean arrival (run 015).
 
