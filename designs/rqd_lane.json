@@ -36,6 +36,7 @@
       "rtl/rqd_decider_code.sv",
       "rtl/rqd_decider_evaluate.sv",
       "rtl/rqd_decider_intake.sv",
+      "rtl/rqd_decider_multiply.sv",
       "rtl/rqd_decider_score.sv",
       "rtl/rqd_decider_select.sv",
       "rtl/rqd_decider_tables.sv",

@@ -3,6 +3,10 @@
 BACKEND_DIR := $(RQD_ROOT)/flow/backend
 BACKEND_VARIANT ?= base
 
+# Mean insertion delay at SS from a partition's clock pin to its registers and SRAM
+# clock pins. The lane's tree reached 191.5 ps unpadded (run 101).
+CLOCK_INSERTION_TARGET := 190
+
 # The do- targets run a stage without make's dependency chain, which would otherwise
 # rebuild synthesis whenever an RTL file is newer than the netlist.
 # $(1) level, $(2) ORFS target and settings
@@ -12,6 +16,7 @@ partition_backend = $(call partition_orfs,$(1),$(BACKEND_VARIANT),$(2) \
 	POST_CTS_TCL=$(BACKEND_DIR)/post_cts.tcl \
 	BACKEND_SDC=$(RQD_ROOT)/constraints/$(1).sdc \
 	CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
+	CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET) \
 	POST_GLOBAL_ROUTE_TCL=$(BACKEND_DIR)/post_global_route.tcl)
 
 # $(1) level, $(2) corner, $(3) mode, $(4) extra settings

@@ -48,12 +48,29 @@ module rqd_decider_score
     end
   end
 
+  logic [PRODUCT_WIDTH-1:0] fill_next [CANDIDATES+1];
+  logic [PRODUCT_WIDTH-1:0] adverse_next [CANDIDATES+1];
+
+  for (genvar i = 0; i <= CANDIDATES; i++) begin : g_product
+    rqd_decider_multiply #(.WIDTH(QUANTITY_WIDTH)) u_fill (
+      .multiplicand (in_size),
+      .multiplier   (fill_value[i]),
+      .product      (fill_next[i])
+    );
+
+    rqd_decider_multiply #(.WIDTH(QUANTITY_WIDTH)) u_adverse (
+      .multiplicand (in_size),
+      .multiplier   (adverse_value[i]),
+      .product      (adverse_next[i])
+    );
+  end
+
   always_ff @(posedge clk) begin
     product_quote <= in_quote;
     product_size <= in_size;
     for (int i = 0; i <= CANDIDATES; i++) begin
-      fill_product[i] <= PRODUCT_WIDTH'(in_size) * PRODUCT_WIDTH'(fill_value[i]);
-      adverse_product[i] <= PRODUCT_WIDTH'(in_size) * PRODUCT_WIDTH'(adverse_value[i]);
+      fill_product[i] <= fill_next[i];
+      adverse_product[i] <= adverse_next[i];
       product_edge[i] <= edge_value[i];
     end
     for (int i = 0; i < CANDIDATES; i++) begin

@@ -62,6 +62,7 @@ detailed_placement
 # SDC_FILE is no longer set at this stage, so the flow gets its own copy of the path.
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
+source [file join [file dirname [info script]] clock_padding.tcl]
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

@@ -38,21 +38,34 @@ proc drop_idle_tie {net} {
   }
 }
 
-# Drive an output port from the net, at the input of its port buffer if it has one.
-# In the RTL the port is tied low.
+# Drive an output port from the net through a buffer that feeds nothing else. In the RTL
+# the port is tied low, so buffer_ports may have left it without a buffer, and the chain's
+# last net also feeds logic.
 proc drive_output_port {block name net} {
-  set port_net [[$block findBTerm $name] getNet]
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
   set driver [net_driver $port_net]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [llength [$port_net getITerms]] == 1} {
     set input [[$driver getInst] findITerm A]
     set old [$input getNet]
     $input disconnect
     $input connect $net
   } else {
-    set bterm [$block findBTerm $name]
     set old $port_net
     $bterm disconnect
-    $bterm connect $net
+    regsub -all {[\[\]]} $name _ base
+    set out [odb::dbNet_create $block ${base}port]
+    $bterm connect $out
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}buffer]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
   }
   drop_idle_tie $old
 }
