@@ -7,7 +7,7 @@ THREADS ?= 4
 BUILD := build
 
 help:
-	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-cts | xreset | scan-shift"
+	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-backend | handoff | budgets | xreset | scan-shift | flat-timing | figures | figures-power | figures-clock | signoff"
 
 include tb/bench.mk
 include model/model.mk
@@ -16,5 +16,8 @@ include flow/top.mk
 include flow/ci.mk
 include checks/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
+include checks/flat.mk
+include checks/figures.mk
 
 .PHONY: help

@@ -1,7 +1,7 @@
-Reset and scan simulations
+Checks beside the sign-off
 ==========================
 
-Two short simulations cover what the sign-off command does not: that no control output is unknown once reset has acted, and that every scan chain shifts. Both run under Icarus Verilog and write to ``build/checks``.
+The sign-off command leaves some targets to the project. Two short simulations show that no control output is unknown once reset has acted and that every scan chain shifts, a flat run times the whole hierarchy, and short scripts measure area, threshold, power and clock figures. The two simulations run under Icarus Verilog and write to ``build/checks``.
 
 Four-state reset simulation
 ---------------------------
@@ -68,3 +68,189 @@ The top's placed netlist fails the scan check although its chains are sound. The
    scan: chain 10 gives x at cycle 2599, expected 0
 
 With those three buffer outputs renamed in a copy, the top's chains trace and shift without error: chains 10 and 11 hold 2,599 flops each (odd, so inverted) and chain 12 holds 322. The fix belongs in the top's stitching, which should remove the port buffer or drive its input.
+
+Flat timing across levels
+-------------------------
+
+The sign-off times the top with the partitions' Liberty models, so it leaves out the paths inside them and sees each crossing between levels through a model. ``make flat-timing`` times the whole design flat in OpenSTA (``sta``) instead. It reads the top's final netlist and each partition's, links all five partition instances as logic, reads each level's SPEF (a partition's with ``read_spef -path`` for each of its instances) and then the top's SDC. Each corner (slow, fast) and mode (``func``, ``shift``) gets a session of its own. The sessions run one at a time, because a session of the whole design takes about 6 GB.
+
+Inputs
+~~~~~~
+
+``FLAT_SOURCE`` selects where the netlists and SPEF files come from:
+
+=============== ============================================= ===============================================================
+source          netlist                                       parasitics
+=============== ============================================= ===============================================================
+``signoff``     ``build/signoff/LEVEL/layout/final.v``        ``build/signoff/LEVEL/parasitics/SS.spef``, ``FF.spef``
+``flow``        the flow's ``6_final.v``                      the flow's ``6_final.spef`` at both corners
+``handoff``     ``build/handoff/LEVEL/LEVEL.v``               ``build/handoff/LEVEL/LEVEL_CORNER.spef``
+=============== ============================================= ===============================================================
+
+``signoff`` is the default. ``FLAT_NETLIST_LEVEL`` and ``FLAT_SPEF_LEVEL_CORNER`` (for example ``FLAT_SPEF_rqd_top_slow``) name a single file instead. ``FLAT_TOP=rqd_lane`` times a lane alone against its own SDC, which is how the script was compared with the lane's sign-off.
+
+Each session reads the standard cells of its corner and the SRAM's typical view. The sequential libraries are read from a copy in which the clock gate's falling arc carries no condition, since a gate held open by ``scan_en`` would otherwise pass no rising edge in the timer and leave the shift mode's registers untimed. The sign-off reads the libraries the same way. The clock tree is taken as built, clocks are propagated and the analysis is on-chip variation. The SRAM's 10% derate is set in the partition's SDC, which a flat run does not read, so the script sets it again. The top's port budgets then count from the mean clock arrival over every register of the flat design, the partitions' registers and SRAMs included, while the top's sign-off counts only its own registers.
+
+Results and limits
+~~~~~~~~~~~~~~~~~~
+
+The run prints one row for each session: worst setup slack, total negative setup slack, worst hold slack, timed endpoints, failing setup and hold endpoints, the share of cells that drive a loaded net without parasitics, and registers without a clock. It ends with ``FLAT TIMING PASS`` or ``FLAT TIMING FAIL``, and it fails on:
+
+* a session that stops, for a netlist or SPEF that cannot be read, a top that does not link without black boxes, or a partition instance that is not linked as its partition's logic;
+* a negative setup or hold slack;
+* more than 0.1% of the cells (``FLAT_UNANNOTATED_LIMIT``) driving a loaded net without parasitics;
+* a register without a clock, or no timed endpoint at all.
+
+Drivers without a load, such as unused SRAM outputs and the tree's dummy loads, have no parasitics and are not counted. The worst ten setup and hold paths of each session are written to ``setup.rpt`` and ``hold.rpt`` under ``build/checks/flat/TOP/CORNER_MODE/``, beside ``unannotated.txt``, and the table to ``summary.txt``.
+
+The partitions' SDC files hold no path exception, so the top's SDC alone constrains the flat design. A partition that gains one must have it repeated for the flat run. The SRAM paths rest on the typical view and are estimates.
+
+``make flat-timing-selftest`` runs the lane alone on two faulty inputs, and each run must fail for its own reason. In the first the fast corner's SPEF is missing. In the second the first scan flop of a copy of the lane's netlist (``busy``) has its clock pin left open, which leaves every slack positive and is found only as a register without a clock.
+
+Runs so far
+~~~~~~~~~~~
+
+The top is not routed, so it has no SPEF, and the whole design has not yet been timed flat with extracted parasitics. What has been run:
+
+The lane alone (``FLAT_TOP=rqd_lane``) on the sign-off's outputs of the routed lane, about 15 s a session. The figures match the lane's own sign-off to within 0.3 ps, and the same run on the lane's hand-off netlist and SPEF (``FLAT_SOURCE=handoff``) gave the same table:
+
+======== ======== ============= ============ ========== ========== ====================
+corner   mode     setup         hold         endpoints  failing    sign-off setup, hold
+======== ======== ============= ============ ========== ========== ====================
+slow     func     11.9 ps       27.8 ps      8,721      0          11.9 ps, 27.8 ps
+slow     shift    5,686.4 ps    27.8 ps      8,721      0          5,686.7 ps, 27.8 ps
+fast     func     303.6 ps      1.3 ps       8,721      0          303.7 ps, 1.3 ps
+fast     shift    5,818.9 ps    1.3 ps       8,721      0          5,819.0 ps, 1.3 ps
+======== ======== ============= ============ ========== ========== ====================
+
+No loaded net lacked parasitics and every register had a clock. The lane's paths through its SRAMs rest on the typical view, so these figures are estimates.
+
+``flat-timing-selftest`` failed both runs as expected. Without the fast SPEF both fast sessions stopped at ``cannot read parasitics`` while the slow ones passed. With the open clock pin every session reported ``1 registers without a clock``, although every slack stayed positive. A session of the top given an empty file for the decider's netlist stopped at ``rqd_top does not link``.
+
+To try the run across the hierarchy, the top's clock-tree database was written out by ``handoff-top`` with placement estimates as its SPEF and timed flat with the routed lanes and decider (``FLAT_SOURCE=handoff``, the top's netlist and SPEF named by ``FLAT_NETLIST_rqd_top`` and ``FLAT_SPEF_rqd_top_CORNER``). All five instances linked as logic, the 168,840 cells had 7 partly annotated drivers (0.004%), and each session took about 75 s. This top holds the netlist from before the write clock gates, its tree was built on the clock views, and its wires are estimates, so the figures below show what the check finds and are no result of the design:
+
+======== ======== ============= ================= ============ ==================
+corner   mode     setup         failing setup     hold         failing hold
+======== ======== ============= ================= ============ ==================
+slow     func     -137.0 ps     3,477             12.4 ps      0
+slow     shift    5,397.0 ps    0                 12.4 ps      0
+fast     func     238.0 ps      0                 -63.4 ps     364
+fast     shift    5,683.6 ps    0                 -63.4 ps     364
+======== ======== ============= ================= ============ ==================
+
+The worst setup paths stay inside the top (crossbar slice 2, from ``channel_pointer[0]`` into its FIFO and replay registers). The worst hold paths cross a level: from ``u_lane0/u_sender/upd_data`` into the top's ``u_arbiter.buffer[0]``, whose clock arrives 139 ps after the lane register's at FF (383.3 ps against 244.5 ps). This crossing is the first thing to look at once the top is routed.
+
+On the top's placed database, which has no clock tree, the run linked and annotated in the same way, but the unbuffered clock net left every slack meaningless.
+
+Area, threshold, power and clock figures
+----------------------------------------
+
+Several targets of the specification are not measured by the sign-off command, so short scripts in ``checks/figures`` measure them. Each prints its figure beside the limit with PASS or FAIL, and exits with an error when a figure fails or cannot be measured: a missing or unreadable database, a report line or window that cannot be parsed, or too few pins with a simulated activity.
+
+Utilisation, hold buffers and SLVT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make figures LEVEL=rqd_lane`` reads the level's final database (``FIGURES_ODB=...`` takes another) and sorts every instance by its master. Fill, decap (``DECAP*``) and tap cells (``TAPCELL*``) are left out of all three figures.
+
+============== ========================================================== ===================================
+figure         definition                                                 limit
+============== ========================================================== ===================================
+utilisation    standard-cell and macro area over core area                54% lane, 60% decider, none at top
+hold buffers   area of the instances named ``hold`` and a number, over    under 10% at each level
+               the standard-cell area
+SLVT           cells whose master ends in ``_ASAP7_75t_SL``, over the     at most 28% at each level
+               standard cells
+============== ========================================================== ===================================
+
+OpenROAD names every buffer that its hold repair inserts ``hold`` followed by a number, and the script goes by that name. Hold repair is complete only once a database is routed, so on a database without routing the hold figure fails, and so does the utilisation of a level that has a limit. The top has no final database yet, so its placed database is the default. Its utilisation counts the partitions as macros and is printed for information only.
+
+``make figures-selftest`` first runs the script on a copy of the lane that passes, then spoils three further copies: the core is cut down until the cells fill 65% of it, cells are renamed as hold buffers until they hold 12% of the area, and RVT and LVT cells are swapped for their SLVT twins until 35% of the cells are SLVT. Each copy must fail on its own figure, and a missing database must fail as well.
+
+Idle power
+~~~~~~~~~~
+
+``make figures-power`` compares the standard-cell power of the whole top with the feed quiet against its power under the sustained workload. The limit is 15%. The activity comes from the testbench itself, run on the netlists of all three levels:
+
+#. Each level's netlist is written from its database (``FIGURES_TOP_ODB``, ``FIGURES_LANE_ODB``, ``FIGURES_DECIDER_ODB``) without fill, decap and tap cells. The cells are zero-delay models that Yosys builds from the kit's typical Liberty files. We do not use the kit's own Verilog models, because they exist for RVT only and take their inputs through the delayed signals of timing checks, which Verilator ignores. The clock-gating cells are written by hand, since Yosys cannot read their state table.
+#. The testbench is built with Verilator on these netlists, and the runs ``test=workload`` and ``test=idle`` must pass on them. Each run is made twice. The first finds the window that the testbench reports (``FIGURE workload_start_ns`` and ``workload_end_ns``, or the ``idle`` pair, 2,000 cycles each). The second dumps every net of the three netlists from the window's start and must report the same window.
+#. ``vcd_activity.py`` counts the toggles and the time at 1 of every net bit within the window, for the top and for each of the five partition instances.
+#. ``power.tcl`` loads each level's database with the typical libraries of all three thresholds and its SPEF (``FIGURES_LANE_SPEF``, ``FIGURES_DECIDER_SPEF``, ``FIGURES_TOP_SPEF``), or placement estimates where none is given. Every standard-cell pin gets the activity of its net, and the figure is the total power less the macro and pad groups. Each lane copy and the decider get the activity of their own instance. The SRAMs are not counted, and neither are the partitions in the top's own figure, whose power comes from their own databases.
+
+A level fails when fewer than 95% of its standard-cell pins get an activity from the dump. The whole figure takes about eight minutes, most of it in building the testbench.
+
+The self-test holds the six root clock gates open in a copy of the top's database, by tying their test enable to a tie-high net, and runs the whole figure on it. The partitions then stay clocked while the feed is quiet, and the figure must fail on the limit itself, not on some other error.
+
+The figure is an estimate. The simulation has zero delay, so glitches are not counted. The top is taken from its placed database, which has no clock tree and only estimated parasitics, so the top's own power leaves out its tree in both runs. The partitions use their routed databases with extracted parasitics.
+
+Clock across levels
+~~~~~~~~~~~~~~~~~~~
+
+The clock targets cover every register of the chip, counted from the ``clk`` port: the arrivals at the five partition taps may spread by at most 20 ps, all registers of all levels by at most 100 ps (core skew), and none may see the clock later than 595 ps. The top's tap report (``make top-tap-report``) gives the arrival at each partition's clock pin and the earliest and latest of the top's own registers at one corner. ``make figures-clock FIGURES_CORNER=slow`` adds each partition's own tree to its taps. ``partition_clock.tcl`` times the partition's final database with its SPEF, its own constraints in ``func`` mode and propagated clocks, and takes the earliest and latest late arrival at its register clock pins (SRAM clock pins excluded). The port's driving cell is dropped, so that the arrival counts from the pin, where the tap report ends. ``clock_levels.py`` then adds these to each tap and gives the three figures. ``FIGURES_TAP_LOG`` names another tap report.
+
+The figures are estimates, because the tap report is made on the top's clock tree database with placement parasitics and the partitions' timing views, while the partitions' own arrivals come from their routed databases.
+
+``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later in a copy of the tap report and expects the tap spread to fail. It also leaves the decider's arrivals out and expects the script to fail.
+
+Figure results
+~~~~~~~~~~~~~~
+
+The figures below were measured on copies of the lane's and the decider's routed final databases (base variant), of the top's placed database and of the top's tap reports, which were made on its clock tree database.
+
+============== ===================== ============================================ ========
+figure         database              measured                                     result
+============== ===================== ============================================ ========
+utilisation    lane, routed          51.96% (3,633.7 um2 cells, 1,685.4 um2       PASS
+                                     SRAMs, 10,237.3 um2 core)
+utilisation    decider, routed       61.50% (2,974.9 um2 cells, 4,837.3 um2 core) FAIL
+utilisation    top, placed           80.53%, partitions counted as macros         no limit
+hold buffers   lane, routed          0.80% (399 buffers, 29.1 um2)                PASS
+hold buffers   decider, routed       1.27% (517 buffers, 37.7 um2)                PASS
+hold buffers   top, placed           not measurable before routing                FAIL
+SLVT           lane, routed          4.75% (1,253 of 26,402 cells)                PASS
+SLVT           decider, routed       19.48% (4,568 of 23,450 cells)               PASS
+SLVT           top, placed           11.95% (3,057 of 25,592 cells)               PASS
+idle power     all three             3.25% of the workload's power (estimate)     PASS
+tap spread     top clock tree, SS    3.4 ps (estimate)                            PASS
+core skew      all levels, SS        104.1 ps (estimate)                          FAIL
+insertion      all levels, SS        481.8 ps (estimate)                          PASS
+============== ===================== ============================================ ========
+
+Standard-cell power at the typical corner, over the 2,000-cycle windows of the two runs:
+
+============= =========== ========= ======== ========== ==============
+instance      level       workload  idle     idle share pins annotated
+============= =========== ========= ======== ========== ==============
+``dut``       top, placed 7.141 mW  1.905 mW 26.7%      100%
+``u_lane0``   lane        12.648 mW 0.058 mW 0.5%       100%
+``u_lane1``   lane        12.709 mW 0.058 mW 0.5%       100%
+``u_lane2``   lane        12.689 mW 0.058 mW 0.5%       100%
+``u_lane3``   lane        12.640 mW 0.058 mW 0.5%       100%
+``u_decider`` decider     11.194 mW 0.110 mW 1.0%       100%
+whole top                 69.022 mW 2.246 mW 3.3%
+============= =========== ========= ======== ========== ==============
+
+While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels.
+
+Clock arrivals from the ``clk`` port, in ps:
+
+====== ====== ============= ============= ============= ========= =========
+corner spread top registers lane          decider       core skew insertion
+                            registers     registers
+====== ====== ============= ============= ============= ========= =========
+SS     3.4    377.7 - 457.4 435.6 - 481.8 405.5 - 418.4 104.1     481.8
+TT     2.0    279.0 - 347.6 313.9 - 349.7 291.1 - 301.5 70.7      349.7
+FF     1.1    223.5 - 287.0 245.5 - 276.2 227.2 - 236.4 63.5      287.0
+====== ====== ============= ============= ============= ========= =========
+
+The core skew fails at SS only. The lanes' taps arrive at about 272 ps and their own trees add 164 to 209 ps, so the lanes' last registers see the clock 104 ps after the top's first ones, which sit near the root.
+
+=========================== ================================================================
+self-test                   result
+=========================== ================================================================
+``figures-selftest`` area   each spoilt copy fails on its own figure, and a missing database
+                            fails
+``figures-selftest`` power  the six root gates held open give 67.3% (46.4 of 69.0 mW) and
+                            the figure fails
+``figures-clock-selftest``  the late tap gives a 33.4 ps spread and fails, and the missing
+                            decider fails
+=========================== ================================================================

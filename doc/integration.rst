@@ -47,3 +47,79 @@ Power and scan
 --------------
 
 The static drop limit of 3% per rail is shared as 2% in the top and 1% in each partition. Each SRAM draws 4 mW. The 13 scan chains are listed in the interface page. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database. Each Liberty view and each SDC is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``.
+
+============================ ==========================================================================
+file                         contents
+============================ ==========================================================================
+``LEVEL.gds``                the flow's ``6_final.gds`` from beside the database
+``LEVEL.lef``                abstract, from ``write_abstract_lef -bloat_occupied_layers``
+``LEVEL.v``                  netlist without fill, tap and decap cells
+``LEVEL.pg.v``               the same netlist with supply pins, for LVS
+``LEVEL_CORNER.lib``         timing model at ``slow``, ``typical`` and ``fast``
+``LEVEL_CORNER.spef``        parasitics extracted from the routed layout, one file for each corner
+``LEVEL_MODE.sdc``           constraints of ``func`` and ``shift`` as the timer holds them
+``LEVEL_budgets.txt``        port budgets of a partition in both modes (``make budgets``)
+============================ ==========================================================================
+
+Timing models
+~~~~~~~~~~~~~
+
+A Liberty view is written in a session that has loaded the standard cells of its own corner and nothing else. With several corners loaded, ``write_timing_model`` gives every view the slow corner's clock-to-output, which would hide hold misses at the top. The SRAM has only a typical view. The lane reads the flow's copy of it renamed for the corner (``build/platform/fakeregfile_128x64_CORNER.lib``), so every arc of the lane that passes through an SRAM is an estimate.
+
+The session extracts the routed layout with ``extract_parasitics`` and the platform's ``rcx_patterns.rules``, writes the SPEF and reads it back. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same. For the lane they match the flow's ``6_final.spef`` line for line apart from the date in the header.
+
+The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read with no mode set, so ``scan_en`` stays free and the model holds the arcs of both modes. In ``func`` the case analysis would remove the setup and hold arcs of ``scan_en``, which the top needs in shift mode. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
+
+The corners come out distinct, for example in the lane's views (the larger of rise and fall, 1.44 fF on the output):
+
+========== ============================ ===================== ====================
+corner     ``upd_valid`` clock to Q     ``msg_valid`` setup   ``msg_valid`` hold
+========== ============================ ===================== ====================
+slow       331.7 ps                     74.1 ps               91.4 ps
+typical    237.4 ps                     39.3 ps               74.9 ps
+fast       184.5 ps                     24.8 ps               68.5 ps
+========== ============================ ===================== ====================
+
+The top's views are written with the partitions' hand-off Liberty of the same corner (``TOP_HANDOFF_VIEWS``), so they are estimates as well.
+
+Constraints and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` are written by ``write_sdc``, one session a mode, at the slow corner with the extracted parasitics and the clock tree marked as built. Each port delay then names the register whose clock arrival is nearest the mean (``-reference_pin``), as the sign-off reads it. These files keep ``set_driving_cell``. The SRAM's library is written as ``*``, so that they can be read with any corner's copy.
+
+``make budgets`` turns the two SDC files of each partition into ``LEVEL_budgets.txt``, with one row for each port and mode: direction, maximum and minimum delay in ps, clock and reference pin. The table is not written if a port other than the clock lacks a maximum or a minimum delay in either mode. Two rows of the lane's:
+
+.. code-block:: text
+
+   port             direction mode    max_ps   min_ps clock  reference
+   msg_data[0]      input     func     485.0     30.0 clk    u_state/ladder[939]$_SDFFE_PN0P_/CLK
+   msg_data[0]      input     shift   4000.0      0.0 clk    u_state/ladder[939]$_SDFFE_PN0P_/CLK
+
+Settings
+~~~~~~~~
+
+========================== ===========================================================================
+variable                   default and use
+========================== ===========================================================================
+``LANE_HANDOFF_ODB``       ``build/rqd_lane/results/asap7/rqd_lane/base/6_final.odb``
+``DECIDER_HANDOFF_ODB``    the decider's ``6_final.odb``
+``TOP_HANDOFF_ODB``        the top's ``6_final.odb``
+``TOP_HANDOFF_VIEWS``      ``build/handoff``, where the top's sessions find the partitions' Liberty
+``HANDOFF``                ``build/handoff``, the output folder
+``HANDOFF_EXTRACTION``     ``rcx``; ``placement`` writes placement estimates as the SPEF of a level
+                           that is not routed, to try the targets, and such views are no hand-off
+========================== ===========================================================================
+
+The GDS is copied from beside the named database, so a level's target fails on a database that has none. Naming another database or extraction writes the views again, even from a file older than they are. The sessions use two threads each, and ``make -j2`` runs two at a time (under 1 GB each for a partition).
+
+Views written so far
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's and the decider's views were written from their routed databases (kept as copies in ``build/handoff/inputs``). With two sessions at a time both took 1.5 minutes. The budget tables hold 312 rows for the lane and 490 for the decider. Every partition input reads 485 ps (maximum) and 30 ps (minimum) in ``func`` and 4,000 ps and 0 in ``shift``. Every output reads 485 ps and 0 in ``func`` and 4,000 ps and 0 in ``shift``.
+
+The top is not yet routed, and its hand-off has not been written. Its targets were tried on the top's clock-tree database, which holds the netlist from before the write clock gates, with ``HANDOFF_EXTRACTION=placement`` and ``HANDOFF=build/handoff/trial``. Every file but the GDS was written, and ``handoff-top`` stopped at the missing ``6_final.gds``, as it must.

@@ -1,0 +1,81 @@
+# Figures that the sign-off command does not measure, with their self-tests
+
+FIGURES_BUILD := $(BUILD)/checks/figures
+FIGURES := checks/figures
+figures_final = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final
+
+# The top has no final database yet, so its placed one stands in.
+FIGURES_ODB ?= $(if $(filter rqd_top,$(LEVEL)),$(BUILD)/rqd_top/placed.odb,$(call figures_final,$(LEVEL)).odb)
+
+figures:
+	FIGURES_LEVEL=$(LEVEL) FIGURES_ODB=$(FIGURES_ODB) \
+	  openroad -no_init -no_splash -exit -threads 2 $(FIGURES)/area.tcl
+
+# idle power: every level's database, with its extracted parasitics where it has them
+FIGURES_TOP_ODB ?= $(BUILD)/rqd_top/placed.odb
+FIGURES_TOP_SPEF ?=
+FIGURES_LANE_ODB ?= $(call figures_final,rqd_lane).odb
+FIGURES_LANE_SPEF ?= $(call figures_final,rqd_lane).spef
+FIGURES_DECIDER_ODB ?= $(call figures_final,rqd_decider).odb
+FIGURES_DECIDER_SPEF ?= $(call figures_final,rqd_decider).spef
+
+figures-power:
+	$(FIGURES)/idle_power.sh $(FIGURES_BUILD)/power "$(FIGURES_TOP_ODB)" "$(FIGURES_TOP_SPEF)" \
+	  $(FIGURES_LANE_ODB) $(FIGURES_LANE_SPEF) $(FIGURES_DECIDER_ODB) $(FIGURES_DECIDER_SPEF)
+
+# clock across levels: the top's tap report with each partition's own tree at one corner
+FIGURES_CORNER ?= slow
+FIGURES_TAP_LOG ?= $(BUILD)/rqd_top/taps/tap_$(FIGURES_CORNER).log
+FIGURES_CLOCK := $(FIGURES_BUILD)/clock
+
+# $(1) level, $(2) database, $(3) parasitics
+figures_partition_clock = FIGURES_LEVEL=$(1) FIGURES_CORNER=$(FIGURES_CORNER) FIGURES_ODB=$(2) FIGURES_SPEF=$(3) \
+	FIGURES_OUT=$(FIGURES_CLOCK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 \
+	$(FIGURES)/partition_clock.tcl > $(FIGURES_CLOCK)/$(1)_$(FIGURES_CORNER).log 2>&1 \
+	|| { grep 'FAIL\|Error' $(FIGURES_CLOCK)/$(1)_$(FIGURES_CORNER).log; false; }
+
+figures-clock:
+	mkdir -p $(FIGURES_CLOCK)
+	$(call figures_partition_clock,rqd_lane,$(FIGURES_LANE_ODB),$(FIGURES_LANE_SPEF))
+	$(call figures_partition_clock,rqd_decider,$(FIGURES_DECIDER_ODB),$(FIGURES_DECIDER_SPEF))
+	$(FIGURES)/clock_levels.py $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
+	  $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log
+
+# The area self-test spoils copies of a passing lane database. The power self-test holds
+# the root clock gates open in a copy of the top, so the partitions stay clocked while idle.
+FIGURES_SELFTEST_ODB ?= $(call figures_final,rqd_lane).odb
+FIGURES_OPEN_GATES := $(FIGURES_BUILD)/selftest/power/rqd_top.open_gates.odb
+
+figures-selftest:
+	$(FIGURES)/area_selftest.sh $(FIGURES_SELFTEST_ODB) $(FIGURES_BUILD)/selftest/area
+	mkdir -p $(dir $(FIGURES_OPEN_GATES))
+	FIGURES_FAULT=open_gates FIGURES_ODB=$(FIGURES_TOP_ODB) FIGURES_OUTPUT=$(FIGURES_OPEN_GATES) \
+	  openroad -no_init -no_splash -exit -threads 2 $(FIGURES)/plant.tcl
+	if $(FIGURES)/idle_power.sh $(FIGURES_BUILD)/selftest/power $(FIGURES_OPEN_GATES) "$(FIGURES_TOP_SPEF)" \
+	     $(FIGURES_LANE_ODB) $(FIGURES_LANE_SPEF) $(FIGURES_DECIDER_ODB) $(FIGURES_DECIDER_SPEF); then \
+	  echo "figures-selftest: idle power passed with the clock gates held open"; false; \
+	elif ! grep -q '^figure idle_power .*FAIL' $(FIGURES_BUILD)/selftest/power/report/idle_power.txt; then \
+	  echo "figures-selftest: idle power failed on something other than its figure"; false; \
+	else echo "figures-selftest: idle power with the clock gates held open failed as expected"; fi
+	$(MAKE) --no-print-directory figures-clock-selftest
+
+# A copy of the tap report with lane 0's tap 30 ps late must fail on the tap spread.
+FIGURES_LATE_TAP := $(FIGURES_BUILD)/selftest/clock/tap_late_lane0.log
+
+figures-clock-selftest:
+	mkdir -p $(dir $(FIGURES_LATE_TAP)) $(FIGURES_CLOCK)
+	$(call figures_partition_clock,rqd_lane,$(FIGURES_LANE_ODB),$(FIGURES_LANE_SPEF))
+	$(call figures_partition_clock,rqd_decider,$(FIGURES_DECIDER_ODB),$(FIGURES_DECIDER_SPEF))
+	awk '$$1 == "u_lane0" { $$2 = sprintf("%.1f", $$2 + 30.0) } { print }' $(FIGURES_TAP_LOG) > $(FIGURES_LATE_TAP)
+	! cmp -s $(FIGURES_TAP_LOG) $(FIGURES_LATE_TAP)
+	if $(FIGURES)/clock_levels.py $(FIGURES_LATE_TAP) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
+	     $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log > $(FIGURES_LATE_TAP:.log=.out); then \
+	  echo "figures-clock-selftest: a tap 30 ps late passed"; false; \
+	elif ! grep '^figure tap_spread .*FAIL' $(FIGURES_LATE_TAP:.log=.out); then \
+	  cat $(FIGURES_LATE_TAP:.log=.out); echo "figures-clock-selftest: failed on something other than the spread"; false; \
+	else echo "figures-clock-selftest: a tap 30 ps late failed as expected"; fi
+	if $(FIGURES)/clock_levels.py $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log; then \
+	  echo "figures-clock-selftest: a missing partition passed"; false; \
+	else echo "figures-clock-selftest: a missing partition failed as expected"; fi
+
+.PHONY: figures figures-power figures-clock figures-selftest figures-clock-selftest

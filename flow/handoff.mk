@@ -1,0 +1,90 @@
+# Hand-off views of each level from its routed database
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SCRIPTS := $(RQD_ROOT)/flow/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+LANE_HANDOFF_ODB ?= $(call partition_results,rqd_lane,base)/6_final.odb
+DECIDER_HANDOFF_ODB ?= $(call partition_results,rqd_decider,base)/6_final.odb
+TOP_HANDOFF_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_VIEWS ?= $(HANDOFF)
+
+# Parasitics come from the routed layout (rcx). A level that is only placed can be given
+# placement estimates (placement) to try the targets; such views are no hand-off.
+HANDOFF_EXTRACTION ?= rcx
+
+# Liberty read beside the cells at one corner, $(1)
+handoff_libs_rqd_lane = $(PLATFORM_COPY)/fakeregfile_128x64_$(1).lib
+handoff_libs_rqd_decider =
+handoff_libs_rqd_top = $(foreach name,$(TOP_PARTITIONS),$(TOP_HANDOFF_VIEWS)/$(name)/$(name)_$(1).lib)
+
+# $(1) level, $(2) routed database, $(3) script, $(4) log name, $(5) settings
+handoff_session = mkdir -p $(HANDOFF)/$(1)/logs && \
+	$(5) HANDOFF_NAME=$(1) HANDOFF_ODB=$(2) HANDOFF_OUT=$(abspath $(HANDOFF)/$(1)) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads 2 $(HANDOFF_SCRIPTS)/$(3) > $(HANDOFF)/$(1)/logs/$(4).log 2>&1
+
+# $(1) level, $(2) routed database, $(3) corner
+define handoff_corner
+$(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef &: $(2) $(HANDOFF)/$(1)/logs/source $(call handoff_libs_$(1),$(3)) constraints/$(1).sdc \
+		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/corner_libraries.tcl
+	$$(call handoff_session,$(1),$(2),timing_view.tcl,$(3),HANDOFF_CORNER=$(3) HANDOFF_EXTRACTION=$(HANDOFF_EXTRACTION) \
+		HANDOFF_SDC=$(RQD_ROOT)/constraints/$(1).sdc HANDOFF_LIBS='$(abspath $(call handoff_libs_$(1),$(3)))') \
+		|| { rm -f $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef; exit 1; }
+endef
+
+# The written constraints name the register whose clock arrival the port budgets count
+# from, chosen at the slow corner on the extracted layout.
+# $(1) level, $(2) routed database, $(3) mode
+define handoff_mode
+$(HANDOFF)/$(1)/$(1)_$(3).sdc: $(2) $(HANDOFF)/$(1)/logs/source $(HANDOFF)/$(1)/$(1)_slow.spef constraints/$(1).sdc $(HANDOFF_SCRIPTS)/mode_constraints.tcl
+	$$(call handoff_session,$(1),$(2),mode_constraints.tcl,$(3),HANDOFF_CORNER=slow HANDOFF_MODE=$(3) \
+		HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1)_slow.spef) HANDOFF_SDC=$(RQD_ROOT)/constraints/$(1).sdc \
+		HANDOFF_LIBS='$(abspath $(call handoff_libs_$(1),slow))') || { rm -f $$@; exit 1; }
+endef
+
+# The views are written again whenever another database or extraction is named, even one
+# older than the views. $(1) level, $(2) routed database
+define handoff_source
+$(HANDOFF)/$(1)/logs/source: FORCE
+	mkdir -p $$(@D)
+	echo "$(abspath $(2)) $(HANDOFF_EXTRACTION)" | cmp -s - $$@ || echo "$(abspath $(2)) $(HANDOFF_EXTRACTION)" > $$@
+endef
+
+# $(1) short name, $(2) level, $(3) routed database
+define handoff_targets
+$(eval $(call handoff_source,$(2),$(3)))
+
+$(HANDOFF)/$(2)/$(2).lef $(HANDOFF)/$(2)/$(2).v $(HANDOFF)/$(2)/$(2).pg.v &: $(3) $(HANDOFF)/$(2)/logs/source $(HANDOFF_SCRIPTS)/layout_view.tcl
+	$$(call handoff_session,$(2),$(3),layout_view.tcl,layout) \
+		|| { rm -f $(addprefix $(HANDOFF)/$(2)/$(2),.lef .v .pg.v); exit 1; }
+
+$(HANDOFF)/$(2)/$(2).gds: $(dir $(3))6_final.gds $(HANDOFF)/$(2)/logs/source
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(2),$(3),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(2),$(3),$(mode))))
+
+handoff-$(1): $(addprefix $(HANDOFF)/$(2)/$(2),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff-$(1)
+endef
+
+$(eval $(call handoff_targets,lane,rqd_lane,$(LANE_HANDOFF_ODB)))
+$(eval $(call handoff_targets,decider,rqd_decider,$(DECIDER_HANDOFF_ODB)))
+$(eval $(call handoff_targets,top,rqd_top,$(TOP_HANDOFF_ODB)))
+
+handoff: handoff-lane handoff-decider handoff-top
+
+# port budgets of a partition in both modes, $(1)
+define handoff_budgets
+$(HANDOFF)/$(1)/$(1)_budgets.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_SCRIPTS)/budgets.tcl
+	tclsh $(HANDOFF_SCRIPTS)/budgets.tcl $$@ $(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+endef
+
+$(foreach name,$(TOP_PARTITIONS),$(eval $(call handoff_budgets,$(name))))
+
+budgets: $(foreach name,$(TOP_PARTITIONS),$(HANDOFF)/$(name)/$(name)_budgets.txt)
+
+.PHONY: handoff budgets FORCE
