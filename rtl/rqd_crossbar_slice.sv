@@ -121,7 +121,6 @@ module rqd_crossbar_slice
     end
   end
 
-  assign head_message = fifo[read_pointer];
 
   // Pushes of one cycle go to consecutive entries, so each entry takes its message from
   // one of four bank buses (entry modulo 4) instead of from every channel.
@@ -138,16 +137,47 @@ module rqd_crossbar_slice
     end
   end
 
+  // held writes
+  // A cycle's pushes are registered and written one cycle later, so that the write gates'
+  // enables come from flops. The gates see the clock ahead of the registers they feed, and
+  // the classification above left them too little of the cycle. Until its word is written,
+  // an entry is read from these registers.
+  logic [LANES-1:0][MSG_WIDTH-1:0] held_data;
+  logic [LANES-1:0] held_write;
+  logic [LANES-1:0][POINTER_WIDTH-3:0] held_entry;
+  logic [1:0] read_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_write <= '0;
+    end else begin
+      held_write <= bank_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_data <= bank_data;
+    held_entry <= entry_write;
+  end
+
+  assign read_bank = read_pointer[1:0];
+
+  always_comb begin
+    head_message = fifo[read_pointer];
+    if (held_write[read_bank] && held_entry[read_bank] == read_pointer[POINTER_WIDTH-1:2]) begin
+      head_message = held_data[read_bank];
+    end
+  end
+
   // FIFO storage
   // Each entry is clocked through its own write gate instead of a hold multiplexer, since
-  // the kit has no enable flop. The gate latches its enable while the clock is low, so the
-  // write decode must settle by the rising edge like the data.
+  // the kit has no enable flop.
   for (genvar entry = 0; entry < SLICE_DEPTH; entry++) begin : g_entry
     logic write_enable;
     logic write_clk;
     logic [MSG_WIDTH-1:0] word;
 
-    assign write_enable = bank_write[entry % LANES] && entry_write[entry % LANES] == (POINTER_WIDTH-2)'(entry / LANES);
+    assign write_enable = held_write[entry % LANES] && held_entry[entry % LANES] == (POINTER_WIDTH-2)'(entry / LANES);
 
     rqd_clock_gate u_write_gate (
       .clk         (clk),
@@ -157,7 +187,7 @@ module rqd_crossbar_slice
     );
 
     always_ff @(posedge write_clk) begin
-      word <= bank_data[entry % LANES];
+      word <= held_data[entry % LANES];
     end
 
     assign fifo[entry] = word;
