@@ -19,5 +19,6 @@ include flow/backend.mk
 include flow/handoff.mk
 include checks/flat.mk
 include checks/figures.mk
+include flow/signoff.mk
 
 .PHONY: help

@@ -29,6 +29,11 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # The flow leaves scan_en free so that shift paths get hold repair. Neither sign-off
+    # mode times scan_en's own paths, since both hold it constant, and left in they made
+    # the flow's repair rework the scan enable tree until 79 SE pins broke the slew limit.
+    set_false_path -from [get_ports scan_en]
 }
 
 # port electrical

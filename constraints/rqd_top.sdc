@@ -111,3 +111,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are unrelated and the synchronisers take any arrival, so there is no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan enable, flow only
+# The flow leaves scan_en free so that shift paths get hold repair. Its own input delay
+# counts from the registers' mean clock arrival, so its paths to the root gates' SE pins,
+# which see the clock some 250 ps earlier, and into the ring's registers, under the bound
+# above that ignores the ring tree's latency, missed by up to 281 ps. Both sign-off modes
+# hold scan_en constant, so neither times these paths, and the flow leaves them out too.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_en]
+}

@@ -22,7 +22,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_CORES ?= 4
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
-	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET)
 
 # $(1) partition
 define top_partition_views
@@ -62,12 +62,14 @@ top-place: top-floorplan
 # Partition views for the clock tree. Before its own tree a partition's clock pin carries
 # its whole clock net (2 pF in a lane), and after it one buffer. The views come from the
 # partition's tree where it has one and from an estimate of that tree otherwise.
-TOP_CLOCK_VIEWS := $(TOP_BUILD)/views/clock
+# Once the partitions are routed, their hand-off views take the place of these.
+TOP_EARLY_CLOCK_VIEWS := $(TOP_BUILD)/views/clock
+TOP_CLOCK_VIEWS ?= $(HANDOFF)
 partition_tree = $(BUILD)/$(1)/results/asap7/$(1)/base/4_cts.odb
 
 top-clock-views:
 	for name in $(TOP_PARTITIONS); do \
-	  out=$(TOP_CLOCK_VIEWS)/$$name; mkdir -p $$out; \
+	  out=$(TOP_EARLY_CLOCK_VIEWS)/$$name; mkdir -p $$out; \
 	  if [ -f $(call partition_tree,$$name) ]; then \
 	    echo "$$name: own tree" > $$out/source.txt; cp $(call partition_tree,$$name) $$out/$${name}_tree.odb; \
 	  else \
@@ -90,8 +92,8 @@ top-cts:
 	$(TOP_ORFS) do-cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 
-# Tap report at each corner, one corner a session. Each partition's own insertion delay is
-# measured first where the partition has built its tree.
+# Tap report at each corner, one corner a session, on the routed top where there is one.
+# Each partition's own insertion delay is measured first on its routed database.
 TOP_TAPS := $(TOP_BUILD)/taps
 TOP_CORNERS := slow typical fast
 top_tap_report = TAP_CORNER=$(2) TAP_ODB=$(1) TAP_VIEWS=$(abspath $(TOP_CLOCK_VIEWS)) TAP_INSERTION=$(abspath $(TOP_TAPS)) \
@@ -101,9 +103,10 @@ top-tap-report:
 	mkdir -p $(TOP_TAPS)
 	rm -f $(TOP_TAPS)/*.txt
 	for name in $(TOP_PARTITIONS); do \
-	  if [ -f $(call partition_tree,$$name) ]; then \
+	  if [ -f $(HANDOFF)/$$name/$${name}_slow.spef ]; then \
 	    for corner in $(TOP_CORNERS); do \
-	      INSERTION_NAME=$$name INSERTION_ODB=$(call partition_tree,$$name) INSERTION_CORNER=$$corner \
+	      INSERTION_NAME=$$name INSERTION_ODB=$(call partition_results,$$name,base)/6_final.odb INSERTION_CORNER=$$corner \
+	        INSERTION_SPEF=$(HANDOFF)/$$name/$${name}_$$corner.spef \
 	        INSERTION_OUT=$(TOP_TAPS)/$${name}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	        openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/partition_insertion.tcl \
 	        > $(TOP_TAPS)/$${name}_$$corner.log 2>&1 || exit 1; \
@@ -111,8 +114,10 @@ top-tap-report:
 	  fi; \
 	done
 	status=0; \
+	if [ -f $(TOP_RESULTS)/6_final.spef ]; then \
+	  odb=$(TOP_RESULTS)/6_final.odb; export TAP_SPEF=$(TOP_RESULTS)/6_final.spef; else odb=$(TOP_BUILD)/cts.odb; fi; \
 	for corner in $(TOP_CORNERS); do \
-	  $(call top_tap_report,$(TOP_BUILD)/cts.odb,$$corner) > $(TOP_TAPS)/tap_$$corner.log 2>&1 || status=1; \
+	  $(call top_tap_report,$$odb,$$corner) > $(TOP_TAPS)/tap_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^tap report/,$$p' $(TOP_TAPS)/tap_$$corner.log; \
 	done; \
 	exit $$status
@@ -144,6 +149,29 @@ top-htree-image:
 	TOP_ODB=$(TOP_BUILD)/grt_check.odb TOP_IMAGE=runs/rqd_top_htree.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/rqd_top/htree_image.tcl
 
+# Routing and the final database read the partitions' hand-off views from their routed
+# databases, and the merged GDS takes in the partitions' own.
+TOP_FINAL_VIEWS := $(HANDOFF)
+TOP_PARTITION_GDS := $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partition_results,$(name),base))/6_final.gds)
+
+top-route: TOP_VIEWS = $(TOP_FINAL_VIEWS)
+top-route:
+	$(TOP_ORFS) do-route
+
+top_corner_report = $(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/backend/report_final.tcl \
+	RUN_LOG_NAME_STEM=6_3_report_$(1)_$(2) BACKEND_SDC=$(RQD_ROOT)/constraints/rqd_top.sdc CORNERS=$(1) BACKEND_MODE=$(2)
+
+top-final: TOP_VIEWS = $(TOP_FINAL_VIEWS)
+top-final:
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
+	$(call top_corner_report,slow,func)
+	$(call top_corner_report,fast,func)
+	$(call top_corner_report,slow,shift)
+	$(call top_corner_report,fast,shift)
+
+top-backend: top-cts top-route top-final
+
 top-report:
 	SIGNOFF_MODE=func TOP_ODB=$(TOP_BUILD)/placed.odb TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
 	  openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/report.tcl \
@@ -157,4 +185,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-backend top-report top-image top-clean

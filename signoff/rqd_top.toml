@@ -20,15 +20,15 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rqd_lane"
-lef = "build/views/rqd_lane/rqd_lane.lef"
-gds = "build/rqd_lane/results/asap7/rqd_lane/base/6_final.gds"
-lib = { slow = "build/views/rqd_lane/rqd_lane_slow.lib", fast = "build/views/rqd_lane/rqd_lane_fast.lib", typical = "build/views/rqd_lane/rqd_lane_typical.lib" }
+lef = "build/handoff/rqd_lane/rqd_lane.lef"
+gds = "build/handoff/rqd_lane/rqd_lane.gds"
+lib = { slow = "build/handoff/rqd_lane/rqd_lane_slow.lib", fast = "build/handoff/rqd_lane/rqd_lane_fast.lib", typical = "build/handoff/rqd_lane/rqd_lane_typical.lib" }
 
 [[macro]]
 name = "rqd_decider"
-lef = "build/views/rqd_decider/rqd_decider.lef"
-gds = "build/rqd_decider/results/asap7/rqd_decider/base/6_final.gds"
-lib = { slow = "build/views/rqd_decider/rqd_decider_slow.lib", fast = "build/views/rqd_decider/rqd_decider_fast.lib", typical = "build/views/rqd_decider/rqd_decider_typical.lib" }
+lef = "build/handoff/rqd_decider/rqd_decider.lef"
+gds = "build/handoff/rqd_decider/rqd_decider.gds"
+lib = { slow = "build/handoff/rqd_decider/rqd_decider_slow.lib", fast = "build/handoff/rqd_decider/rqd_decider_fast.lib", typical = "build/handoff/rqd_decider/rqd_decider_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

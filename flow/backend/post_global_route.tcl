@@ -1,9 +1,7 @@
 # Func-mode setup and shift-mode input hold repair after global route, then the report
 
-# The flow SDC leaves scan_en free, so the stock repair above also times the scan-enable
-# tree at the func period and stops on it (-29 ps at SE pins), with func endpoints still
-# failing. Sign-off times scan_en only in the shift mode, at 10 ns. One more setup pass
-# with scan_en held at 0 repairs the func paths with a margin for detailed routing.
+# One more setup pass with scan_en held at 0, as in the func mode, repairs the functional
+# paths with a margin for detailed routing.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
@@ -19,6 +17,9 @@ set inputs [all_inputs -no_clocks]
 set_input_delay -min 0 -clock clk -reference_pin [get_pins $reference] $inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_input_delay -min 30 -clock clk -reference_pin [get_pins $reference] $inputs
+
+# Slew and capacitance once more, after both passes
+repair_design -verbose
 
 global_route -start_incremental
 detailed_placement

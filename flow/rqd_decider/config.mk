@@ -8,8 +8,8 @@ export SDC_FILE = $(RQD_ROOT)/constraints/rqd_decider.sdc
 include $(RQD_ROOT)/flow/common/common.mk
 
 # floorplan
-export DIE_AREA = 0 0 47.52 105.84
-export CORE_AREA = 0.432 1.08 47.088 104.76
+export DIE_AREA = 0 0 47.52 106.92
+export CORE_AREA = 0.432 1.08 47.088 105.84
 
 # placement
 export PLACE_DENSITY = 0.60

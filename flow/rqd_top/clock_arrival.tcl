@@ -19,8 +19,8 @@ proc clock_arrival {pin {corner *}} {
   return $latest
 }
 
-# Register clock pins below a net, through the buffers of its tree. The builder's dummy
-# loads are no sinks.
+# Register clock pins below a net, through the buffers and write gates of its tree. The
+# builder's dummy loads are no sinks.
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -29,7 +29,12 @@ proc tree_sinks {net} {
     }
     set inst [$iterm getInst]
     set output [$inst findITerm Y]
-    if {[[$inst getMaster] isSequential]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend sinks {*}[tree_sinks $gated]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
       lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
     } elseif {[string match BUF* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
       lappend sinks {*}[tree_sinks [$output getNet]]

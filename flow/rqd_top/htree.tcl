@@ -165,18 +165,31 @@ place_cell $free_tap $centre_x [expr {$gate_y + 5 * $row_height}]
 
 # The top's gated branch has a branch buffer beside its gate, so that it passes the same
 # three stages as a partition's branch.
+# The write gates of the top's storage get a tap of their own. The builder does not
+# balance a gated branch against the registers beside it, so each tree is delayed apart
+# after the tree is built (post_cts.tcl).
 set gated_net [[$top_gate findITerm GCLK] getNet]
 set gated_sinks {}
+set write_sinks {}
 foreach iterm [$gated_net getITerms] {
-  if {[$iterm getInst] ne $top_gate} {
+  set inst [$iterm getInst]
+  if {$inst eq $top_gate} {
+    continue
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend write_sinks $iterm
+  } else {
     lappend gated_sinks $iterm
   }
 }
 set top_tap [insert_clock_buffer $tap_master clk_tap_top_buffer $gated_net $gated_sinks clk_tap_top]
-set top_branch [insert_clock_buffer $tap_master clk_branch_top $gated_net [list [$top_tap findITerm A]] clk_trunk_top]
+set write_tap [insert_clock_buffer $tap_master clk_tap_write_buffer $gated_net $write_sinks clk_tap_write]
+set top_branch [insert_clock_buffer $tap_master clk_branch_top $gated_net \
+  [list [$top_tap findITerm A] [$write_tap findITerm A]] clk_trunk_top]
 lassign [pin_centre [$top_gate findITerm GCLK]] x y
 place_cell $top_branch [expr {$x + [ord::microns_to_dbu 2.16]}] $y
 place_cell $top_tap [expr {$x + [ord::microns_to_dbu 4.32]}] $y
+place_cell $write_tap [expr {$x + [ord::microns_to_dbu 4.32]}] [expr {$y + $row_height}]
 
 # partition branches
 # Each tap buffer sits just outside its partition's clock pin, clear of the floorplan's
@@ -241,7 +254,7 @@ foreach name $trunk_nets {
   $net setDoNotTouch true
 }
 # Trunk cells keep their place and size through detailed placement and repair.
-set trunk_cells [concat [dict values $gates] $tap_buffers [list $root $free_tap $top_branch $top_tap]]
+set trunk_cells [concat [dict values $gates] $tap_buffers [list $root $free_tap $top_branch $top_tap $write_tap]]
 foreach name [dict keys $partitions] {
   lappend trunk_cells [$block findInst clk_branch_$name]
 }
@@ -258,14 +271,30 @@ set_wire_rc -clock -layer M5
 # The builder gets the two taps of the top and the source of every other clock (the ring).
 # Left out of the list, a net gets no tree, and listed alone the taps leave the trunk as it
 # is.
-set tree_nets {clk_tap_top clk_tap_free}
+set tree_nets {clk_tap_top clk_tap_write clk_tap_free}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && $net ne $port_net && [$net getSigType] eq "CLOCK"} {
     lappend tree_nets [$net getName]
   }
 }
+# Each write gate's output net is listed too, or its registers get no tree. The builder
+# balances them with the other registers, so a gate sees the clock some 150 ps ahead of
+# them. The builder takes the list through the environment, which loses the escapes in
+# hierarchical names, so these nets are renamed first.
+set write_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni [dict values $gates]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net rename clk_write_$write_gates
+      lappend tree_nets clk_write_$write_gates
+      incr write_gates
+    }
+  }
+}
+utl::info FLW 946 "clock: $write_gates write gates with trees of their own"
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
-utl::info FLW 945 "clock: [llength $trunk_nets] trunk nets, trees on [join $tree_nets {, }],\
-  [llength $free_sinks] sinks on the free tap and [llength $gated_sinks] on the gated one"
+utl::info FLW 945 "clock: [llength $trunk_nets] trunk nets, trees on [llength $tree_nets] nets,\
+  [llength $free_sinks] sinks on the free tap, [llength $gated_sinks] on the gated one and [llength $write_sinks] write gates"

@@ -32,9 +32,13 @@ puts $file $text
 close $file
 set ::clock_tree_built 1
 read_sdc $stripped
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(INSERTION_SPEF)]} {
+  read_spef $::env(INSERTION_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # mean arrival at the registers, counted from the clock pin
 source [file join [file dirname [info script]] clock_arrival.tcl]

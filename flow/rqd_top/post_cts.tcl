@@ -6,49 +6,78 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# The free tree (about 550 sinks) is shallower than the gated one (about 4,700). Buffers go
-# in ahead of the free tap until the two trees' mean insertion delays at the slow corner
-# are within one buffer of each other.
+# The top's own registers must see the clock when the partitions' registers do, at the
+# partitions' tap arrival plus their common insertion delay (CLOCK_INSERTION_TARGET), and
+# the words behind the write gates with them. The builder balances none of the top's three
+# trees against another, so delay buffers go in ahead of each tap until its tree's mean
+# arrival at the slow corner is within half a buffer of the latest of the target and the
+# three trees.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set block [ord::get_db_block]
-set free_sinks [tree_sinks [$block findNet clk_tap_free]]
-set gated_sinks [tree_sinks [$block findNet clk_tap_top]]
-set free_tap [$block findInst clk_tap_free_buffer]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set free_mean [mean_arrival $free_sinks slow]
-set gated_mean [mean_arrival $gated_sinks slow]
-set stages 0
-set wanted [expr {$gated_mean - $free_mean > 10.0}]
-while {$stages < $wanted} {
-  set buffer [odb::dbInst_create $block $delay_master clk_free_delay_$stages]
-  set net [odb::dbNet_create $block clk_free_delay_$stages]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc delay_tap {tap_name index} {
+  set block [ord::get_db_block]
+  set tap [$block findInst $tap_name]
+  set buffer [odb::dbInst_create $block $::delay_master ${tap_name}_delay_$index]
+  set net [odb::dbNet_create $block ${tap_name}_delay_$index]
   $net setSigType CLOCK
-  set tap_input [$free_tap findITerm A]
+  set tap_input [$tap findITerm A]
   set upstream [$tap_input getNet]
   $upstream setDoNotTouch false
-  $free_tap setDoNotTouch false
+  $tap setDoNotTouch false
   [$buffer findITerm A] connect $upstream
   $tap_input disconnect
   $tap_input connect $net
   [$buffer findITerm Y] connect $net
-  foreach item [list $upstream $net $free_tap] {
+  foreach item [list $upstream $net $tap $buffer] {
     $item setDoNotTouch true
   }
-  $buffer setLocation {*}[$free_tap getLocation]
+  $buffer setLocation {*}[$tap getLocation]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch true
   estimate_parasitics -placement
-  incr stages
-  if {$stages == 1} {
-    set stage_delay [expr {[mean_arrival $free_sinks slow] - $free_mean}]
-    set wanted [expr {max(1, round(($gated_mean - $free_mean) / $stage_delay))}]
+}
+
+# Delay buffers ahead of a tap until its tree's mean arrival is within half a buffer of
+# the wanted figure
+proc pad_tree {tap_name net_name wanted} {
+  set sinks [tree_sinks [[ord::get_db_block] findNet $net_name]]
+  set mean [mean_arrival $sinks slow]
+  set stage 15.0
+  set count 0
+  while {$wanted - $mean > $stage / 2 && $count < 24} {
+    delay_tap $tap_name $count
+    set after [mean_arrival $sinks slow]
+    set stage [expr {max(5.0, $after - $mean)}]
+    set mean $after
+    incr count
+  }
+  utl::info FLW 952 [format "clock: %d buffers ahead of %s, mean arrival %.1f ps against %.1f ps at the slow corner" \
+    $count $tap_name $mean $wanted]
+  return $mean
+}
+
+set tap_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tap_pins [$inst getName]/clk
   }
 }
-utl::info FLW 952 [format "clock: %d buffers ahead of the free tap, free tree %.1f ps, gated tree %.1f ps at the slow corner" \
-  $stages [mean_arrival $free_sinks slow] [mean_arrival $gated_sinks slow]]
+# Arrivals here are late ones, with the 5% derate, so the partitions' target is derated too.
+set target [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+set trees {clk_tap_top_buffer clk_tap_top clk_tap_write_buffer clk_tap_write clk_tap_free_buffer clk_tap_free}
+foreach {tap net} $trees {
+  set target [expr {max($target, [mean_arrival [tree_sinks [$block findNet $net]] slow])}]
+}
+foreach {tap net} $trees {
+  pad_tree $tap $net $target
+}
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 
 repair_timing_helper
 detailed_placement

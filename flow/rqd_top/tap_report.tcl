@@ -20,9 +20,13 @@ read_db $::env(TAP_ODB)
 set env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] ../../constraints/rqd_top.sdc]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(TAP_SPEF)]} {
+  read_spef $::env(TAP_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
