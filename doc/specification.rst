@@ -66,9 +66,9 @@ The counts below are those of the flow's synthesis at the slow corner, buffers i
 level       planned    measured   run
 =========== ========== ========== ===========================================
 lane        20,000     29,062     001 (each of four copies)
-decider     22,000     20,652     007 (27,321 with four candidates, run 003)
-top         10,000     25,018     016 (35,895 before write gates, run 012)
-total       112,000    161,918
+decider     22,000     20,847     019 (20,652 with plain products, run 007)
+top         10,000     27,921     020 (25,018 before the held writes, run 016)
+total       112,000    165,016
 =========== ========== ========== ===========================================
 
 Clocks and resets
@@ -86,7 +86,7 @@ The two clocks are asynchronous in both modes. Every crossing goes through a two
 Clock tree
 ~~~~~~~~~~
 
-A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target, so that the lanes (with SRAMs) and the decider (without) present the same latency at their pins.
+A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target of 190 ps at SS (the lane's unpadded tree), so that the lanes (with SRAMs) and the decider (without) reach their registers at the same time. Buffers between the clock pin and the tree's root pad the decider to the target. The top's own trees are padded the same way, to the partitions' tap arrival plus the target.
 
 =========================== ========== =============================================
 figure                      target     why
@@ -98,7 +98,7 @@ insertion delay             595 ps     port budgets count from the mean arrival
 
 The clock gates sit at the root, one per lane, one for the decider and one for the top logic that can stop (crossbar slices and arbiter). A gate enable must open the gate for the very edge that first needs it. It is therefore computed from next state (for a lane, a message in the feed registers addressed to it) and registered by an ordinary flop at the common leaf latency, and held four cycles after its last cause. The enable flop is clocked at the leaf, about 500 ps after the root edge, and the gate's latch needs the enable before the next root edge, so the gating check has about 970 - 500 - 100 = 370 ps for the flop's output and the wire to the root. A gate stays open while a credit is outstanding toward its partition, so that no returning credit meets a stopped clock. Every gate is open while ``scan_en`` is high.
 
-Apart from these six root gates, each entry of a crossbar FIFO and of an update buffer is written through a clock gate of its own (86 gates in all). ASAP7 has no flop with an enable, so a plain register file would pay a hold multiplexer for each of its 4,272 stored bits, and the top's own logic would exceed its cell ceiling (35,895 cells against 30,000). These write gates sit inside the top logic's tree, below its tap, and are balanced by the tree builder like any other sink.
+Apart from these six root gates, each entry of a crossbar FIFO and of an update buffer is written through a clock gate of its own (80 gates). ASAP7 has no flop with an enable, so a plain register file would pay a hold multiplexer for each of its 4,272 stored bits, and the top's own logic would exceed its cell ceiling (35,895 cells against 30,000). These write gates hang on a tap of their own beside the top logic's tap, with a tree below each gate, so that the words they clock see the clock with the other registers. A gate therefore sees the clock about 100 ps ahead of its words, and its enable must settle that much earlier than a register's input. The arbiter's enables come almost straight from the lanes' registers. A crossbar slice's pushes come from a long classification, so the slice registers the pushes of a cycle and writes them one cycle later, and reads an entry from those registers until its word is written.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -151,7 +151,7 @@ top-htree-image:
 
 # Routing and the final database read the partitions' hand-off views from their routed
 # databases, and the merged GDS takes in the partitions' own.
-TOP_FINAL_VIEWS := $(HANDOFF)
+TOP_FINAL_VIEWS = $(HANDOFF)
 TOP_PARTITION_GDS := $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partition_results,$(name),base))/6_final.gds)
 
 top-route: TOP_VIEWS = $(TOP_FINAL_VIEWS)

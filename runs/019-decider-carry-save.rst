@@ -46,3 +46,22 @@ slack miss, which no longer failed, and on the missing record. With the row remo
     levels, goals, faults, record
 
 Its power figure is 4.45 mW at the typical corner with the workload's activity.
+
+The utilisation script then gave 60.34% against the 60% limit, so the decider's outline
+grew by four rows to 47.52 x 106.92 um (core 4,887.7 um2), and the decider was placed and
+routed again with the flow-mode ``scan_en`` false path of run 104. That second pass is the
+one signed off and recorded:
+
+=============================== ===============
+figure                          second pass
+=============================== ===============
+setup WNS, SS, routed (ps)      +36.0
+hold WNS, FF, routed (ps)       +8.3
+insertion, SS / TT / FF (ps)    185.4 / 138.7 / 112.3
+utilisation                     59.58%
+hold buffers, share of area     1.36%
+SLVT share                      9.02%
+=============================== ===============
+
+    SIGNOFF PASS rqd_decider: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record

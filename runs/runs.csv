@@ -24,3 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017,rqd_top,detailed placement,-0.8,-2.9,5.5,,,3950.2,25592
 103,rqd_lane,sign-off,11.9,0.0,1.3,0,0,3633.7,26402
 018,rqd_decider,GDS,-33.2,,8.9,0,0,,23450
+019,rqd_decider,detailed placement,-4.7,-14.7,13.7,,,,21707
+019,rqd_decider,GDS,36.0,0.0,8.3,0,0,2912.1,22827
+104,rqd_lane,global route,15.4,0.0,10.1,0,,3620.3,26345
+104,rqd_lane,GDS,7.1,0.0,4.8,0,0,3620.3,26345

@@ -6,18 +6,18 @@ rqd_decider,bench_idle_start_ns,5542.8
 rqd_decider,bench_lane_messages_per_cycle,1
 rqd_decider,bench_workload_end_ns,7859.4
 rqd_decider,bench_workload_start_ns,5921
-rqd_decider,cell_area_um2,2918.99
-rqd_decider,core_area_um2,4837.29
-rqd_decider,die_area_um2,5029.52
+rqd_decider,cell_area_um2,2912.08
+rqd_decider,core_area_um2,4887.68
+rqd_decider,die_area_um2,5080.84
 rqd_decider,excepted_endpoints,0
 rqd_decider,exceptions,2
-rqd_decider,hold_slack_ns,0.009141
+rqd_decider,hold_slack_ns,0.008304
 rqd_decider,period_ns,0.969697
-rqd_decider,power_mw,4.44606
-rqd_decider,setup_slack_ns,0.033123
+rqd_decider,power_mw,4.46006
+rqd_decider,setup_slack_ns,0.036026
 rqd_decider,synth_cells,20847
 rqd_decider,timed_endpoints,8396
-rqd_decider,wire_length_um,72291.4
+rqd_decider,wire_length_um,71948.9
 rqd_lane,bench_actions_per_cycle,1
 rqd_lane,bench_cycles,9045
 rqd_lane,bench_idle_end_ns,7482.2
@@ -25,15 +25,15 @@ rqd_lane,bench_idle_start_ns,5542.8
 rqd_lane,bench_lane_messages_per_cycle,1
 rqd_lane,bench_workload_end_ns,7859.4
 rqd_lane,bench_workload_start_ns,5921
-rqd_lane,cell_area_um2,3633.66
+rqd_lane,cell_area_um2,3620.32
 rqd_lane,core_area_um2,10237.3
 rqd_lane,die_area_um2,10531.2
 rqd_lane,excepted_endpoints,0
 rqd_lane,exceptions,2
-rqd_lane,hold_slack_ns,0.001306
+rqd_lane,hold_slack_ns,0.004804
 rqd_lane,period_ns,0.969697
-rqd_lane,power_mw,40.1107
-rqd_lane,setup_slack_ns,0.011939
+rqd_lane,power_mw,40.11
+rqd_lane,setup_slack_ns,0.007106
 rqd_lane,synth_cells,29062
 rqd_lane,timed_endpoints,16418
-rqd_lane,wire_length_um,163878
+rqd_lane,wire_length_um,163324
