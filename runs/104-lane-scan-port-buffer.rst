@@ -24,7 +24,7 @@ setup WNS, SS, func (ps)        +11.9         +4.4          +7.1
 hold WNS, FF, func (ps)         +1.3          +4.4          +6.0
 hold WNS, FF, shift (ps)        +1.3          +3.7          +4.8
 insertion, SS mean (ps)         191.5         189.6         190.5
-slew misses at sign-off         0             79            see below
+slew misses at sign-off         0             79            0
 utilisation                     52.4%         51.87%        51.83%
 hold buffers, share of area     0.74%         0.79%         0.77%
 SLVT share                      4.7%          3.44%         4.57%
@@ -33,3 +33,15 @@ SLVT share                      4.7%          3.44%         4.57%
 Utilisation, hold buffers and SLVT come from ``make figures LEVEL=rqd_lane``. The clock
 padding of run 019 added no buffer in the lane (mean insertion 214.9 ps at SS with
 placement parasitics, above the 190 ps target).
+
+``signoff run signoff/rqd_lane.toml --record`` on the second pass failed only on the pending
+row of run 103's port-buffer miss, which no longer failed. With that row removed, the
+plain run gave::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS rqd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    goals, faults
+
+Power at the typical corner with the workload's activity is 40.1 mW, SRAMs included.
