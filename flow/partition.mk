@@ -58,12 +58,17 @@ $(1)-place: $(1)-synth
 	cp $$(call partition_results,$(2),base)/3_place.odb $(BUILD)/$(2)/placed.odb
 	$$(call partition_orfs,$(2),base,run RUN_SCRIPT=$(RQD_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_7_report)
 
-# CI: a clean build through global placement, then the floorplan and constraint checks
+# CI: a clean build through global placement, then the floorplan and constraint checks. The
+# constraints are checked in both sign-off modes. The flow's own mode leaves the scan
+# enable's paths out, so the SE pins are unconstrained there by design.
 ci-$(1)-place: partition-platform
 	rm -rf $(BUILD)/$(2)/*/asap7/$(2)/ci
 	$$(call partition_orfs,$(2),ci,synth,$(PARTITION_DONT_USE_SYNTH))
 	$$(call partition_orfs,$(2),ci,3_3_place_gp)
-	$$(call partition_orfs,$(2),ci,run RUN_SCRIPT=$(RQD_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_8_check CHECK_ODB=3_3_place_gp.odb)
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$$$mode $$(call partition_orfs,$(2),ci,run RUN_SCRIPT=$(RQD_ROOT)/flow/common/check_place.tcl \
+	    RUN_LOG_NAME_STEM=3_8_check_$$$$mode CHECK_ODB=3_3_place_gp.odb) || exit 1; \
+	done
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(2)
