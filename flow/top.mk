@@ -170,7 +170,20 @@ top-final:
 	$(call top_corner_report,slow,shift)
 	$(call top_corner_report,fast,shift)
 
-top-backend: top-cts top-route top-final
+# Timing ECO on the routed database (eco.tcl), then the final report, GDS and corner reports
+# again. The repair re-estimates what it changes from placement, hence the setup margin.
+top-eco: TOP_VIEWS = $(TOP_FINAL_VIEWS)
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
+	$(call top_corner_report,slow,func)
+	$(call top_corner_report,fast,func)
+	$(call top_corner_report,slow,shift)
+	$(call top_corner_report,fast,shift)
+
+top-backend: top-cts top-route top-final top-eco
 
 top-report:
 	SIGNOFF_MODE=func TOP_ODB=$(TOP_BUILD)/placed.odb TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
@@ -185,4 +198,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-route top-final top-backend top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-eco top-backend top-report top-image top-clean

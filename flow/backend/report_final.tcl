@@ -40,6 +40,10 @@ set earliest inf
 set latest 0.0
 foreach pin [all_registers -clock_pins] {
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  # A register that the mode's constants cut off from its clock has no arrival.
+  if {abs($arrival) > 1e6} {
+    continue
+  }
   set sum [expr {$sum + $arrival}]
   incr count
   set earliest [expr {min($earliest, $arrival)}]

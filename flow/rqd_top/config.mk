@@ -67,6 +67,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/pre_final_report.tcl
 
 # GDS: the partitions' own GDS are merged in. The SRAM inside a lane has no layout.
 export ADDITIONAL_GDS = $(PARTITION_GDS)

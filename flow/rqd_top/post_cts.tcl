@@ -20,7 +20,7 @@ proc delay_tap {tap_name index} {
   set block [ord::get_db_block]
   set tap [$block findInst $tap_name]
   set buffer [odb::dbInst_create $block $::delay_master ${tap_name}_delay_$index]
-  set net [odb::dbNet_create $block ${tap_name}_delay_$index]
+  set net [odb::dbNet_create $block ${tap_name}_delay_net_$index]
   $net setSigType CLOCK
   set tap_input [$tap findITerm A]
   set upstream [$tap_input getNet]
@@ -82,7 +82,7 @@ write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] connect_supplies.tcl]
 estimate_parasitics -placement
 
 # results
