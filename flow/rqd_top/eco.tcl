@@ -27,6 +27,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# The router follows the repair's changes, or the resizer's callbacks find no router (a
+# crash in GlobalRouter::addDirtyNet).
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# Slew first: with extracted wires some nets of the top broke the 320 ps limit (28 pins at
+# SS in sign-off).
+repair_design -verbose
+
 # The repair re-estimates the nets it changes from placement. Setup gets a margin for the
 # difference between that estimate and the extracted wires.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap,buffer -verbose
@@ -58,10 +67,8 @@ dict for {name net} $touched {
 }
 utl::info FLW 961 "eco: [dict size $touched] nets to route again"
 
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -congestion_iterations 30
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1 \
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
