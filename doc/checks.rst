@@ -46,28 +46,23 @@ Neither check models timing: the cell models run with zero delay, so a race betw
 Results
 -------
 
-============================================ ========= ===========================================
+The scan runs below shift the final routed netlists (``6_final.v``) of each level, given with ``NETLIST=``. The top's was that of run 020 before its timing ECO, which changed buffers and sizes only.
+
+============================================ ========= ============================================
 run                                          time      result
-============================================ ========= ===========================================
+============================================ ========= ============================================
 ``xreset``, RTL (word-level)                 7 s       pass, 6,676 samples, 8 actions, 3 frames
-``xreset``, netlists                         18 s      pass, 6,676 samples, 8 actions, 3 frames
+``xreset``, netlists of all three levels     18 s      pass, 6,676 samples, 8 actions, 3 frames
 ``xreset-selftest``                          8 s       fails as expected
 ``scan-shift LEVEL=rqd_lane``                32 s      pass, chains 0 and 1 of 1,928 flops each
-``scan-shift LEVEL=rqd_top``                 57 s      fails, see below
+``scan-shift LEVEL=rqd_decider``             20 s      pass, chains 0 and 1 of 1,024 flops each
+``scan-shift LEVEL=rqd_top``                 60 s      pass, chains 10 and 11 of 2,943 flops, 12 of 322
 ``scan-selftest``                            37 s      both copies fail as expected
-============================================ ========= ===========================================
+============================================ ========= ============================================
 
-The netlist run of ``xreset`` used the top's and the lane's synthesis netlists and the decider's word-level stand-in. In the mutated copy, ``feed_resync`` was X from E0+3 on, the lanes' ``busy`` and ``unexpected`` turned X during the traffic and no action came out.
+The netlist run of ``xreset`` used the synthesis netlists of the top, the lane and the decider. In the mutated copy, ``feed_resync`` was X from E0+3 on, the lanes' ``busy`` and ``unexpected`` turned X during the traffic and no action came out. In the self-test with ``SI`` tied low, the trace stops after 920 flops of the lane's chain 1; with ``SE`` tied low, the chain traces but the shift fails.
 
-The top's placed netlist fails the scan check although its chains are sound. The stitching moved each of ``scan_out[10]`` to ``scan_out[12]`` onto the net of its chain's last flop but left the port buffers (``output381`` to ``output383``) in place, driving nets that still carry the port names. The written Verilog therefore has two drivers on each of these outputs:
-
-.. code-block:: text
-
-   scan: scan_out[10] has 2 drivers: output381, assign from \scan_out[10]12498
-   scan: scan_out[12] has 2 drivers: output383, assign from _01196_
-   scan: chain 10 gives x at cycle 2599, expected 0
-
-With those three buffer outputs renamed in a copy, the top's chains trace and shift without error: chains 10 and 11 hold 2,599 flops each (odd, so inverted) and chain 12 holds 322. The fix belongs in the top's stitching, which should remove the port buffer or drive its input.
+Chains 10 and 11 of the top hold an odd number of flops, so they invert. An earlier placed top failed the check because its stitching left port buffers driving the ports' old nets, which the written Verilog showed as two drivers on ``scan_out[10]`` to ``scan_out[12]``. Every top placed since (runs 017 and 020) passes, with each scan output driven by one buffer, but the cause of the earlier fault was not traced further. The lane's stitching now gives a chain's output a buffer of its own wherever the port has none.
 
 Flat timing across levels
 -------------------------

@@ -43,7 +43,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell go, and the router lays them again.
+# Nets on a new, resized or moved cell are counted. Routing only those stopped at pins of
+# untouched cells beside them (DRT-1231 on a word's SI pin), so every signal wire goes and
+# the router lays them all again on the new guides.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -59,13 +61,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+utl::info FLW 961 "eco: [dict size $touched] nets on changed cells"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 961 "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 \
