@@ -105,7 +105,18 @@ The partitions' SDC files hold no path exception, so the top's SDC alone constra
 Runs so far
 ~~~~~~~~~~~
 
-The top is not routed, so it has no SPEF, and the whole design has not yet been timed flat with extracted parasitics. What has been run:
+The whole design was timed flat on the sign-off outputs of all three levels (lane run 104, decider run 019, top run 020 after its ECO), about 75 s a session:
+
+======== ======== ============= ============ ========== ============= ============
+corner   mode     setup         hold         endpoints  failing setup failing hold
+======== ======== ============= ============ ========== ============= ============
+slow     func     7.1 ps        21.9 ps      51,838     0             0
+slow     shift    5,477.2 ps    21.9 ps      51,838     0             0
+fast     func     227.9 ps      -5.2 ps      51,838     0             52
+fast     shift    5,700.6 ps    -5.2 ps      51,838     0             52
+======== ======== ============= ============ ========== ============= ============
+
+No loaded net lacked parasitics and every register had a clock. The 52 hold misses all run from the lanes' ``u_sender/upd_data`` registers into the top's write-gated arbiter words, which see the clock after the partitions' registers. The top's sign-off reads the lanes' Liberty models and passes hold on the same crossing, so only the flat run finds them. The check fails, and the miss is listed.
 
 The lane alone (``FLAT_TOP=rqd_lane``) on the sign-off's outputs of the routed lane, about 15 s a session. The figures match the lane's own sign-off to within 0.3 ps, and the same run on the lane's hand-off netlist and SPEF (``FLAT_SOURCE=handoff``) gave the same table:
 
@@ -189,25 +200,25 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured on copies of the lane's and the decider's routed final databases (base variant), of the top's placed database and of the top's tap reports, which were made on its clock tree database.
+The figures below were measured on the final routed databases of the lane (run 104), the decider (run 019) and the top after its ECO (run 020), with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
 ============== ===================== ============================================ ========
-utilisation    lane, routed          51.96% (3,633.7 um2 cells, 1,685.4 um2       PASS
+utilisation    lane                  51.83% (3,620.3 um2 cells, 1,685.4 um2       PASS
                                      SRAMs, 10,237.3 um2 core)
-utilisation    decider, routed       61.50% (2,974.9 um2 cells, 4,837.3 um2 core) FAIL
-utilisation    top, placed           80.53%, partitions counted as macros         no limit
-hold buffers   lane, routed          0.80% (399 buffers, 29.1 um2)                PASS
-hold buffers   decider, routed       1.27% (517 buffers, 37.7 um2)                PASS
-hold buffers   top, placed           not measurable before routing                FAIL
-SLVT           lane, routed          4.75% (1,253 of 26,402 cells)                PASS
-SLVT           decider, routed       19.48% (4,568 of 23,450 cells)               PASS
-SLVT           top, placed           11.95% (3,057 of 25,592 cells)               PASS
-idle power     all three             3.25% of the workload's power (estimate)     PASS
-tap spread     top clock tree, SS    3.4 ps (estimate)                            PASS
-core skew      all levels, SS        104.1 ps (estimate)                          FAIL
-insertion      all levels, SS        481.8 ps (estimate)                          PASS
+utilisation    decider               59.58% (2,912.1 um2 cells, 4,887.7 um2 core) PASS
+utilisation    top                   82.33%, partitions counted as macros         no limit
+hold buffers   lane                  0.77% (380 buffers, 27.7 um2)                PASS
+hold buffers   decider               1.36% (542 buffers, 39.5 um2)                PASS
+hold buffers   top                   9.58% (6,625 buffers, 483.0 um2)             PASS
+SLVT           lane                  4.57% (1,205 of 26,345 cells)                PASS
+SLVT           decider               9.02% (2,060 of 22,827 cells)                PASS
+SLVT           top                   10.13% (3,640 of 35,918 cells)               PASS
+idle power     all three             2.84% of the workload's power (estimate)     PASS
+tap spread     top, SS               12.8 ps (estimate)                           PASS
+core skew      all levels, SS        135.0 ps (estimate)                          FAIL
+insertion      all levels, SS        536.3 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
 Standard-cell power at the typical corner, over the 2,000-cycle windows of the two runs:
@@ -215,29 +226,18 @@ Standard-cell power at the typical corner, over the 2,000-cycle windows of the t
 ============= =========== ========= ======== ========== ==============
 instance      level       workload  idle     idle share pins annotated
 ============= =========== ========= ======== ========== ==============
-``dut``       top, placed 7.141 mW  1.905 mW 26.7%      100%
-``u_lane0``   lane        12.648 mW 0.058 mW 0.5%       100%
-``u_lane1``   lane        12.709 mW 0.058 mW 0.5%       100%
-``u_lane2``   lane        12.689 mW 0.058 mW 0.5%       100%
-``u_lane3``   lane        12.640 mW 0.058 mW 0.5%       100%
-``u_decider`` decider     11.194 mW 0.110 mW 1.0%       100%
-whole top                 69.022 mW 2.246 mW 3.3%
+``dut``       top         9.382 mW  1.730 mW 18.4%      100%
+``u_lane0``   lane        12.653 mW 0.054 mW 0.4%       100%
+``u_lane1``   lane        12.714 mW 0.053 mW 0.4%       100%
+``u_lane2``   lane        12.695 mW 0.054 mW 0.4%       100%
+``u_lane3``   lane        12.644 mW 0.054 mW 0.4%       100%
+``u_decider`` decider     10.710 mW 0.063 mW 0.6%       100%
+whole top                 70.798 mW 2.007 mW 2.8%
 ============= =========== ========= ======== ========== ==============
 
-While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels.
+While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers come within half a point of their limit, most of them on the data inputs of the write-gated words.
 
-Clock arrivals from the ``clk`` port, in ps:
-
-====== ====== ============= ============= ============= ========= =========
-corner spread top registers lane          decider       core skew insertion
-                            registers     registers
-====== ====== ============= ============= ============= ========= =========
-SS     3.4    377.7 - 457.4 435.6 - 481.8 405.5 - 418.4 104.1     481.8
-TT     2.0    279.0 - 347.6 313.9 - 349.7 291.1 - 301.5 70.7      349.7
-FF     1.1    223.5 - 287.0 245.5 - 276.2 227.2 - 236.4 63.5      287.0
-====== ====== ============= ============= ============= ========= =========
-
-The core skew fails at SS only. The lanes' taps arrive at about 272 ps and their own trees add 164 to 209 ps, so the lanes' last registers see the clock 104 ps after the top's first ones, which sit near the root.
+The core skew fails at every corner (135.0 ps at SS, 117.4 at TT, 106.3 at FF). The top's own registers spread over 109 ps at SS, the write-gated words latest, and the partitions' registers see the clock 45 to 54 ps before the top's mean.
 
 =========================== ================================================================
 self-test                   result

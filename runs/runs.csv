@@ -28,3 +28,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019,rqd_decider,GDS,36.0,0.0,8.3,0,0,2912.1,22827
 104,rqd_lane,global route,15.4,0.0,10.1,0,,3620.3,26345
 104,rqd_lane,GDS,7.1,0.0,4.8,0,0,3620.3,26345
+020,rqd_top,synthesis,,,,,,3820.7,27921
+020,rqd_top,detailed placement,0.5,0.0,0.3,,,,27931
+020,rqd_top,clock tree,12.9,0.0,5.4,,,,
+020,rqd_top,global route,15.8,0.0,3.8,0,,,
+020,rqd_top,GDS,-20.7,-73.7,-3.7,0,0,5034.7,35815
+020,rqd_top,ECO and GDS,19.1,0.0,7.3,0,0,5043.0,35918

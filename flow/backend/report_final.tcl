@@ -39,9 +39,9 @@ set count 0
 set earliest inf
 set latest 0.0
 foreach pin [all_registers -clock_pins] {
-  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   # A register that the mode's constants cut off from its clock has no arrival.
-  if {abs($arrival) > 1e6} {
+  if {[catch {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}} arrival]
+      || [catch {expr {abs($arrival) > 1e6}} far] || $far} {
     continue
   }
   set sum [expr {$sum + $arrival}]
@@ -53,10 +53,14 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 figure $summary clock_sinks $count
-figure $summary insertion_delay_mean_ps [format %.1f [expr {$sum / $count}]]
-figure $summary insertion_delay_min_ps [format %.1f $earliest]
-figure $summary insertion_delay_max_ps [format %.1f $latest]
-figure $summary clock_skew_ps [format %.1f [expr {$latest - $earliest}]]
+# In the top's shift mode the root gates' SE pins are held at 1, and OpenSTA passes no
+# rising edge through such a gate, so no register has an arrival here. Sign-off times them.
+if {$count > 0} {
+  figure $summary insertion_delay_mean_ps [format %.1f [expr {$sum / $count}]]
+  figure $summary insertion_delay_min_ps [format %.1f $earliest]
+  figure $summary insertion_delay_max_ps [format %.1f $latest]
+  figure $summary clock_skew_ps [format %.1f [expr {$latest - $earliest}]]
+}
 report_clock_latency -clock clk -digits 1 >> $paths
 report_clock_skew -digits 1 >> $paths
 close $summary
