@@ -101,5 +101,23 @@ of setup at SS and -5.2 ps of hold at FF on 52 endpoints, all from the lanes'
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/rqd_top.toml --record`` on the final database, after both partitions'
+runs had passed (the levels check reads them)::
+
+    FAIL  electrical   slew/func/SS: 42 pins over; worst hold13970/A 0.6005 ns (at most 0.32)
+    FAIL  ir           drop/VDD: 5.0803 % (at most 2), 35.6 mV at u_lane3
+    FAIL  clocks       port_skew/func/SS/clk: 0.063572 ns (at most 0.048485),
+                       u_arbiter.g_buffer[2].g_entry[2].word[86]$_DFF_P_/CLK
+    FAIL  drc          rule/M6.W.2: 436, rule/V7.M7.EN.1: 89, rule/M6.W.3: 8 markers
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF OPEN rqd_top (not signed off): 25 passed; open: ir, drc, clocks, electrical
+
+Each open item stands in ``signoff/pending`` with its figure. The drop and the DRC markers
+both come from the grid: the partitions' M5 supply pins reach the M8 straps only through
+stacked vias where the straps cross them, and those stacks land 1.6 um pads on M6 and M7,
+over M6's width limit of 640 nm. The M6.W.3 markers come from the clock trunk's
+double-width rule. Each needs a new grid or trunk rule and a rerun of the top, which was not
+done. The ECO's hold buffers were placed on placement estimates, and the full re-route left
+42 of their pins over the slew limit.
 
