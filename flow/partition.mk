@@ -13,8 +13,10 @@ PARTITION_CORES := 4
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 PARTITION_DONT_USE_SYNTH := $(PARTITION_DONT_USE) *_ASAP7_75t_SL
 
-# $(1) level, $(2) flow variant, $(3) ORFS targets and settings, $(4) cells not to use
-partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# $(1) level, $(2) flow variant, $(3) ORFS targets and settings, $(4) cells not to use.
+# ORFS writes a step's .sdc beside its database without a rule for it, so its steps run
+# one at a time (-j1) even under a parallel make, which raced on 2_1_floorplan.sdc.
+partition_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RQD_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(RQD_ROOT)/$(BUILD)/$(1) FLOW_VARIANT=$(2) \
 	NUM_CORES=$(PARTITION_CORES) DONT_USE_CELLS='$(if $(4),$(4),$(PARTITION_DONT_USE))' $(3)

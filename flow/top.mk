@@ -20,7 +20,8 @@ endif
 # has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_CORES ?= 4
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+# -j1: see partition_orfs
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET)
 
