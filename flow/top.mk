@@ -100,7 +100,7 @@ TOP_CORNERS := slow typical fast
 top_tap_report = TAP_CORNER=$(2) TAP_ODB=$(1) TAP_VIEWS=$(abspath $(TOP_CLOCK_VIEWS)) TAP_INSERTION=$(abspath $(TOP_TAPS)) \
 	FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(TOP_CORES) flow/rqd_top/tap_report.tcl
 
-top-tap-report:
+top-partition-insertion:
 	mkdir -p $(TOP_TAPS)
 	rm -f $(TOP_TAPS)/*.txt
 	for name in $(TOP_PARTITIONS); do \
@@ -114,6 +114,8 @@ top-tap-report:
 	    done; \
 	  fi; \
 	done
+
+top-tap-report: top-partition-insertion
 	status=0; \
 	if [ -f $(TOP_RESULTS)/6_final.spef ]; then \
 	  odb=$(TOP_RESULTS)/6_final.odb; export TAP_SPEF=$(TOP_RESULTS)/6_final.spef; else odb=$(TOP_BUILD)/cts.odb; fi; \
@@ -173,10 +175,12 @@ top-final:
 
 # Timing ECO on the routed database (eco.tcl), then the final report, GDS and corner reports
 # again. The repair re-estimates what it changes from placement, hence the setup margin.
+# The ECO brings the top's registers and the partitions' to one mean clock arrival, with
+# each partition's own tree measured on its routed database.
 top-eco: TOP_VIEWS = $(TOP_FINAL_VIEWS)
-top-eco:
+top-eco: top-partition-insertion
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8
+	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 TAP_INSERTION=$(abspath $(TOP_TAPS))
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
 	$(call top_corner_report,slow,func)
@@ -198,5 +202,5 @@ top-image:
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
-.PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-tap-report top-tap-selftest \
+.PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-partition-insertion top-tap-report top-tap-selftest \
 	top-grt top-grt-check top-htree-image top-route top-final top-eco top-backend top-report top-image top-clean

@@ -32,6 +32,76 @@ remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# Clock arrivals of the two levels brought to one mean (clock_balance.tcl, step 3), with
+# extracted wires: the taps' arrival here, and each partition's own tree as measured on its
+# routed database (TAP_INSERTION, make top-partition-insertion). New nets get placement
+# estimates; every other net keeps its extracted parasitics.
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+proc level_means {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set part {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set file $::env(TAP_INSERTION)/[[$inst getMaster] getName]_slow.txt
+    if {![file exists $file]} {
+      utl::error FLW 975 "eco: no measured tree for [$inst getName] ($file)"
+    }
+    set channel [open $file]
+    set own [string trim [read $channel]]
+    close $channel
+    lappend part [expr {[clock_arrival [$inst getName]/clk slow] + $own}]
+  }
+  set top {}
+  foreach net {clk_tap_top clk_tap_write clk_tap_free} {
+    lappend top {*}[tree_sinks [$block findNet $net]]
+  }
+  return [list [arrivals_mean $top] [expr {[::tcl::mathop::+ {*}$part] / [llength $part]}]]
+}
+lassign [level_means] top_mean part_mean
+utl::info FLW 976 [format "eco: clock, top registers at %.1f ps, partitions' at %.1f ps (SS, mean)" $top_mean $part_mean]
+set partition_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_taps [$block findInst clk_tap_buffer_[$inst getName]]
+  }
+}
+set top_taps [lmap name {clk_tap_top_buffer clk_tap_write_buffer clk_tap_free_buffer} { $block findInst $name }]
+set later [expr {$top_mean > $part_mean ? $partition_taps : $top_taps}]
+set probe [expr {$top_mean > $part_mean ? "[[lindex $partition_taps 0] getName]/A" : "[[lindex $top_taps 0] getName]/A"}]
+set gap [expr {abs($top_mean - $part_mean)}]
+set added 0
+# A delay ahead of the partitions comes off the write gates' gating check (their enables
+# come from the lanes), which may not go below zero here.
+set gating [gating_slack]
+set allowed [expr {$top_mean > $part_mean ? int(floor($gating / 15.0)) : 99}]
+if {$gap > 6.0 && $allowed > 0} {
+  lassign [stage_delay [lindex $later 0] A $probe] stage
+  set count [expr {max(1, int($gap / max($stage, 3.0) + 0.5))}]
+  if {$top_mean > $part_mean} {
+    set count [expr {min($count, int(floor(($gating + 0.0) / max($stage, 3.0))))}]
+    set count [expr {max(1, $count)}]
+  }
+  foreach tap $later {
+    for {set i [expr {$tap eq [lindex $later 0] ? 1 : 0}]} {$i < $count} {incr i} {
+      delay_ahead $tap A
+    }
+  }
+  set added $count
+  refresh_parasitics
+}
+lassign [level_means] top_mean part_mean
+utl::info FLW 977 [format "eco: clock, %d buffers ahead of each of %d taps; top registers at %.1f ps, partitions' at %.1f ps; write gates' check %.1f ps before %.1f ps after" \
+  $added [llength $later] $top_mean $part_mean $gating [gating_slack]]
+
 # Slew first: with extracted wires some nets of the top broke the 320 ps limit (28 pins at
 # SS in sign-off).
 repair_design -verbose
@@ -40,6 +110,9 @@ repair_design -verbose
 # difference between that estimate and the extracted wires.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Slew again, with a margin: the hold buffers came after the first pass, and in run 020
+# 42 of their pins broke the limit once the full re-route had lengthened their nets.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 

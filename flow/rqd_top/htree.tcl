@@ -244,10 +244,12 @@ foreach name [dict keys $partitions] {
     $name [ord::dbu_to_microns $first] [ord::dbu_to_microns $second]]
 }
 
-# Trunk nets route on M6 and M7 at double width and spacing. The layer range holds for
-# every clock net that drives no register, so only the leaf nets of the trees below the
-# taps use the lower layers.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Trunk nets route on M6 and M7 at five times the width (160 nm, the first wide width in
+# the layers' width table) and twice the spacing. The kit forbids widths of an even
+# multiple of the minimum on M6 and M7 (M6.W.3, M7.W.3), which double width broke. The
+# layer range holds for every clock net that drives no register, so only the leaf nets of
+# the trees below the taps use the lower layers.
+create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *2}
 foreach name $trunk_nets {
   set net [$block findNet $name]
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]

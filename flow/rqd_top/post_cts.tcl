@@ -6,15 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# The top's own registers must see the clock when the partitions' registers do, at the
-# partitions' tap arrival plus their common insertion delay (CLOCK_INSERTION_TARGET), and
-# the words behind the write gates with them. The builder balances none of the top's three
-# trees against another, so delay buffers go in ahead of each tap until its tree's mean
-# arrival at the slow corner is within half a buffer of the latest of the target and the
-# three trees.
-source [file join [file dirname [info script]] clock_arrival.tcl]
+# The top's own registers must see the clock when the partitions' registers do, and the
+# words behind the write gates with them (clock_balance.tcl). Here the groups of each tree
+# are balanced, each tree is brought to the latest, and the partitions' taps to that: their
+# registers' mean is estimated as the taps' mean arrival plus their common insertion delay
+# (CLOCK_INSERTION_TARGET, derated by 5% like the arrivals here). The ECO, with extracted
+# wires and each partition's measured tree, corrects what is left between the levels.
+source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+}
 
 proc delay_tap {tap_name index} {
   set block [ord::get_db_block]
@@ -35,7 +38,7 @@ proc delay_tap {tap_name index} {
   }
   $buffer setLocation {*}[$tap getLocation]
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
+  refresh_parasitics
 }
 
 # Delay buffers ahead of a tap until its tree's mean arrival is within half a buffer of
@@ -57,21 +60,53 @@ proc pad_tree {tap_name net_name wanted} {
   return $mean
 }
 
-set tap_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend tap_pins [$inst getName]/clk
-  }
-}
-# Arrivals here are late ones, with the 5% derate, so the partitions' target is derated too.
-set target [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
 set trees {clk_tap_top_buffer clk_tap_top clk_tap_write_buffer clk_tap_write clk_tap_free_buffer clk_tap_free}
+
+# 1. groups within each tree, in two passes
+foreach pass {1 2} {
+  foreach {tap net} $trees {
+    balance_groups $net
+  }
+  refresh_parasitics
+}
+foreach {tap net} $trees {
+  lassign [group_spread $net] earliest latest
+  utl::info FLW 973 [format "clock: %s groups from %.1f to %.1f ps after balancing" $net $earliest $latest]
+}
+
+# 2. trees to the latest of them
+set target 0.0
 foreach {tap net} $trees {
   set target [expr {max($target, [mean_arrival [tree_sinks [$block findNet $net]] slow])}]
 }
 foreach {tap net} $trees {
   pad_tree $tap $net $target
 }
+
+# 3. partitions' taps alike, up to the top's trees. The write gates' enables come from the
+# lanes, so a delay there comes off their gating check, which the repair below restores.
+set tap_pins {}
+set partition_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tap_pins [$inst getName]/clk
+    lappend partition_taps clk_tap_buffer_[$inst getName]
+  }
+}
+set estimate [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+set count 0
+set stage 15.0
+while {$target - $estimate > $stage / 2 && $count < 12} {
+  foreach tap $partition_taps {
+    delay_tap $tap p$count
+  }
+  set after [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+  set stage [expr {max(5.0, $after - $estimate)}]
+  set estimate $after
+  incr count
+}
+utl::info FLW 974 [format "clock: %d buffers ahead of each partition's tap, its registers at %.1f ps (estimate) against %.1f ps, write gates' check %.1f ps before repair" \
+  $count $estimate $target [gating_slack]]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
