@@ -1,26 +1,17 @@
-# Delay buffers on the top's clock trees, after the builder and again in the ECO
+# Delay buffers that balance the top's clock trees, after the tree builder and in the ECO
 #
-# The builder balances none of the top's trees (free, gated, write gates) against another
-# or against the partitions, and the write gates' branches not among themselves: in run
-# 020 the write gates saw the clock over 88 ps (335 to 423 ps at SS), the arbiter's latest,
-# and the top's registers spread over 109 ps. Three steps close that up, each only adding
-# delay:
-#  1. groups: within each tree, each leaf buffer's registers, or each write gate's words,
-#     are one group; a group earlier than the tree's latest gets delay buffers ahead of
-#     its leaf buffer or gate;
-#  2. trees: each tree gets delay buffers ahead of its tap until its mean meets the latest;
-#  3. levels: the top's registers and the partitions' (tap arrival plus their own tree)
-#     are brought to one mean, by delay buffers ahead of the top's taps or ahead of every
-#     partition's tap buffer alike, which keeps the tap spread.
-# Arrivals are late ones at the slow corner. The caller supplies the parasitics and calls
-# refresh_parasitics after each batch of buffers.
+# The builder balances none of the top's trees against another or against the partitions,
+# and not the write gates' branches among themselves (run 020: top registers over 109 ps).
+# We only ever add delay: each group of a tree (a leaf buffer's registers, a write gate's
+# words) up to the latest group, each tree up to the latest tree, and one level's taps up
+# to the other level. Arrivals are late ones at SS. The caller defines refresh_parasitics.
 
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set ::balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::balance_count 0
 
-# A delay buffer ahead of an input pin: the pin's net drives the buffer, the buffer the pin.
+# delay buffer ahead of an input pin
 proc delay_ahead {inst pin_name} {
   set block [ord::get_db_block]
   set index [incr ::balance_count]
@@ -47,8 +38,11 @@ proc delay_ahead {inst pin_name} {
   return $buffer
 }
 
-# Groups of a tree: {input-pin-owner pin registers} for each leaf buffer that drives
-# registers and for each write gate, below the tap net.
+# Groups of a tree: {owner pin registers} below the tap net. A leaf buffer that drives
+# only registers is one group, delayed ahead of its input; a write gate is one, delayed
+# ahead of its clock pin. A buffer that drives registers beside further buffers or gates
+# cannot be delayed for its registers alone: those registers get a buffer of their own
+# (owner "loads:<buffer>") when they need delay.
 proc tree_groups {net} {
   set groups {}
   foreach iterm [$net getITerms] {
@@ -68,19 +62,60 @@ proc tree_groups {net} {
     } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
       set out [[$inst findITerm Y] getNet]
       set registers {}
+      set others 0
       foreach sink [$out getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
         set load [[$sink getInst] getMaster]
-        if {[$sink isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
+        if {[$load isSequential] && ![string match ICG* [$load getName]]} {
           lappend registers "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        } elseif {[string match ICG* [$load getName]] ||
+                  ([string match BUF* [$load getName]] && [[[$sink getInst] findITerm Y] getNet] ne "NULL")} {
+          incr others
         }
       }
-      if {[llength $registers]} {
+      if {[llength $registers] && $others == 0} {
         lappend groups [list $inst A $registers]
+      } elseif {[llength $registers]} {
+        lappend groups [list loads:[$inst getName] Y $registers]
       }
       lappend groups {*}[tree_groups $out]
     }
   }
   return $groups
+}
+
+# A delay buffer for a group: ahead of its owner's pin, or, for registers that share a
+# buffer with other loads, a new buffer between that buffer and those registers.
+proc delay_group {group} {
+  lassign $group owner pin registers
+  if {![string match loads:* $owner]} {
+    return [delay_ahead $owner $pin]
+  }
+  set block [ord::get_db_block]
+  set driver [$block findInst [string range $owner 6 end]]
+  set index [incr ::balance_count]
+  regsub -all {[^A-Za-z0-9_]} [$driver getName] _ stem
+  set buffer [odb::dbInst_create $block $::balance_master clk_balance_${index}_loads_$stem]
+  set net [odb::dbNet_create $block clk_balance_${index}_loads_${stem}_net]
+  $net setSigType CLOCK
+  set upstream [[$driver findITerm Y] getNet]
+  $upstream setDoNotTouch false
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $registers {
+    set slash [string last / $pin_name]
+    set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach item [list $upstream $net $buffer] {
+    $item setDoNotTouch true
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc arrivals_mean {pins} {
@@ -108,7 +143,10 @@ proc balance_groups {tap_net} {
   set added 0
   if {$latest - $earliest > 6.0} {
     set group [lindex $groups $first]
-    delay_ahead [lindex $group 0] [lindex $group 1]
+    set buffer [delay_group $group]
+    if {[string match loads:* [lindex $group 0]]} {
+      lset groups $first [list $buffer A [lindex $group 2]]
+    }
     refresh_parasitics
     sta::worst_slack_cmd max
     set after [arrivals_mean [lindex $group 2]]
@@ -118,7 +156,10 @@ proc balance_groups {tap_net} {
     foreach group $groups mean $means {
       set count [expr {int(($latest - $mean) / $stage + 0.5)}]
       for {set i 0} {$i < $count} {incr i} {
-        delay_ahead [lindex $group 0] [lindex $group 1]
+        set buffer [delay_group $group]
+        if {[string match loads:* [lindex $group 0]]} {
+          set group [list $buffer A [lindex $group 2]]
+        }
         incr added
       }
     }
@@ -128,7 +169,7 @@ proc balance_groups {tap_net} {
   return $added
 }
 
-# Spread of the group means of a tree, for the log
+# spread of group means
 proc group_spread {tap_net} {
   sta::worst_slack_cmd max
   set means {}
@@ -138,7 +179,7 @@ proc group_spread {tap_net} {
   return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
-# Delay of one buffer ahead of a pin, measured: the arrival after one is added
+# one buffer added and its delay measured
 proc stage_delay {inst pin_name probe} {
   sta::worst_slack_cmd max
   set before [clock_arrival $probe slow]

@@ -1,15 +1,14 @@
-# The partitions' supply pins, in the final database, in pieces of one rail pitch
+# Partitions' supply straps in pieces of one rail pitch
 #
-# The drop analysis loads a hardened partition's current on its supply pin shapes, one
-# point in the middle of each shape. An abstract gives each M5 strap as one shape, so the
-# whole current of a lane came in at 17 points a supply, the middles of its straps, and about
-# 27 of the 35.6 mV of drop fell across the 3 um of M5 between such a point and the nearest
-# via stack (run 020). In the layout the partition's rows draw that current from
-# the strap all along it, at every crossing with one of its M2 rails, one rail of each
-# supply every two rows. So each strap is given here as abutting pieces two rows tall,
-# which together cover exactly the strap. The metal, the GDS and the connections are
-# unchanged; only the shapes by which the analysis loads the strap are finer. The grid is
-# built on the whole straps (pdngen lays one via stack per piece otherwise).
+# The drop analysis loads a partition's current at the middle of each of its supply pin
+# shapes. With each M5 strap one shape, a lane's 57 mA came in at 17 points a supply, and
+# about 27 of the 35.6 mV of drop lay across the 3 um of strap between such a point and the
+# nearest via stack (run 020). The rows draw that current all along the strap, one rail of
+# each supply every two rows, so we add to each strap's pin abutting pieces two rows tall.
+# They cover exactly the strap, so metal, GDS and connections are unchanged. OpenDB cannot
+# remove a master pin's shape, so the whole strap stays as one more shape and takes one
+# share of the current at its middle. pdngen lays a via stack for every piece, so the grid
+# is built on whole straps and the pieces come after.
 
 proc supply_pieces {} {
   set block [ord::get_db_block]
@@ -21,6 +20,9 @@ proc supply_pieces {} {
     }
   }
   dict for {name master} $masters {
+    if {[odb::dbStringProperty_find $master supply_pieces] ne "NULL"} {
+      continue
+    }
     set shapes 0
     set pieces 0
     foreach mterm [$master getMTerms] {
@@ -28,20 +30,11 @@ proc supply_pieces {} {
         continue
       }
       foreach mpin [$mterm getMPins] {
-        set boxes {}
         foreach box [$mpin getGeometry] {
-          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        foreach box [$mpin getGeometry] {
-          odb::dbBox_destroy $box
-        }
-        foreach box $boxes {
-          lassign $box layer x0 y0 x1 y1
+          set layer [$box getTechLayer]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
           incr shapes
-          # Only straps, taller than wide, are cut.
           if {$x1 - $x0 >= $y1 - $y0} {
-            odb::dbBox_create $mpin $layer $x0 $y0 $x1 $y1
-            incr pieces
             continue
           }
           for {set y $y0} {$y < $y1} {incr y $pitch} {
@@ -51,9 +44,10 @@ proc supply_pieces {} {
         }
       }
     }
-    if {$shapes == 0} {
-      utl::error FLW 970 "supply pins: $name has no supply pin shapes"
+    if {$pieces == 0} {
+      utl::error FLW 970 "supply pins: $name has no supply strap to cut"
     }
-    utl::info FLW 971 "supply pins: $name, $shapes shapes given as $pieces pieces of [ord::dbu_to_microns $pitch] um"
+    odb::dbStringProperty_create $master supply_pieces $pitch
+    utl::info FLW 971 "supply pins: $name, $pieces pieces of [ord::dbu_to_microns $pitch] um over $shapes straps"
   }
 }
