@@ -176,11 +176,13 @@ top-final:
 # Timing ECO on the routed database (eco.tcl), then the final report, GDS and corner reports
 # again. The repair re-estimates what it changes from placement, hence the setup margin.
 # The ECO brings the top's registers and the partitions' to one mean clock arrival, with
-# each partition's own tree measured on its routed database.
+# each partition's own tree measured on its routed database. Delay ahead of the partitions
+# may take the write gates' check this far below zero before repair (ps).
+ECO_GATING_DEFICIT ?= 60
 top-eco: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco: top-partition-insertion
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 TAP_INSERTION=$(abspath $(TOP_TAPS))
+	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATING_DEFICIT=$(ECO_GATING_DEFICIT) TAP_INSERTION=$(abspath $(TOP_TAPS))
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
 	$(call top_corner_report,slow,func)

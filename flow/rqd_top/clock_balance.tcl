@@ -9,7 +9,13 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 set ::balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# numbering goes on from earlier rounds
 set ::balance_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clk_balance_([0-9]+)_} [$inst getName] -> index]} {
+    set ::balance_count [expr {max($::balance_count, $index)}]
+  }
+}
 
 # delay buffer ahead of an input pin
 proc delay_ahead {inst pin_name} {

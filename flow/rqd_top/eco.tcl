@@ -80,15 +80,16 @@ set probe [expr {$top_mean > $part_mean ? "[[lindex $partition_taps 0] getName]/
 set gap [expr {abs($top_mean - $part_mean)}]
 set added 0
 # A delay ahead of the partitions comes off the write gates' gating check (their enables
-# come from the lanes), which may not go below zero here.
+# come from the lanes). The check may go short by ECO_GATING_DEFICIT ps here, which the
+# setup repair below must win back.
 set gating [gating_slack]
-set allowed [expr {$top_mean > $part_mean ? int(floor($gating / 15.0)) : 99}]
+set budget [expr {$gating + $::env(ECO_GATING_DEFICIT)}]
+set allowed [expr {$top_mean > $part_mean ? int(floor($budget / 15.0)) : 99}]
 if {$gap > 6.0 && $allowed > 0} {
   lassign [stage_delay [lindex $later 0] A $probe] stage
   set count [expr {max(1, int($gap / max($stage, 3.0) + 0.5))}]
   if {$top_mean > $part_mean} {
-    set count [expr {min($count, int(floor(($gating + 0.0) / max($stage, 3.0))))}]
-    set count [expr {max(1, $count)}]
+    set count [expr {max(1, min($count, int(floor($budget / max($stage, 3.0)))))}]
   }
   foreach tap $later {
     for {set i [expr {$tap eq [lindex $later 0] ? 1 : 0}]} {$i < $count} {incr i} {
@@ -98,6 +99,37 @@ if {$gap > 6.0 && $allowed > 0} {
   set added $count
   refresh_parasitics
 }
+# partition taps to one arrival
+proc tap_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set arrivals [$inst getName] [clock_arrival [$inst getName]/clk slow]
+    }
+  }
+  return $arrivals
+}
+sta::worst_slack_cmd max
+set arrivals [tap_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+set tap_buffers 0
+if {$spread > 10.0} {
+  set stage 18.0
+  dict for {name arrival} $arrivals {
+    set count [expr {int(($latest - $arrival) / $stage + 0.5)}]
+    for {set i 0} {$i < $count} {incr i} {
+      delay_ahead [$block findInst clk_tap_buffer_$name] A
+      incr tap_buffers
+    }
+  }
+  refresh_parasitics
+  sta::worst_slack_cmd max
+}
+set arrivals [tap_arrivals]
+utl::info FLW 979 [format "eco: partition taps %.1f ps apart, %d buffers, then %.1f ps apart (SS)" $spread $tap_buffers \
+  [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+
 lassign [level_means] top_mean part_mean
 utl::info FLW 977 [format "eco: clock, %d buffers ahead of each of %d taps; top registers at %.1f ps, partitions' at %.1f ps; write gates' check %.1f ps before %.1f ps after" \
   $added [llength $later] $top_mean $part_mean $gating [gating_slack]]
@@ -135,7 +167,12 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 961 "eco: [dict size $touched] nets on changed cells"
+# Clock nets off the changed cells keep their wires, so that the tree's skew stays as
+# extracted: after a full re-route hold at FF read 32 ps worse than the repair's estimate.
 foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    continue
+  }
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
