@@ -200,7 +200,7 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured on the final routed databases of the lane (run 104), the decider (run 019) and the top after its ECO (run 020), with the top's tap reports made on its final database and SPEF.
+The figures below were measured on the final routed databases of the lane (run 104), the decider (run 019) and the top after its ECO (run 021; idle power on run 020's top), with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
@@ -208,17 +208,17 @@ figure         database              measured                                   
 utilisation    lane                  51.83% (3,620.3 um2 cells, 1,685.4 um2       PASS
                                      SRAMs, 10,237.3 um2 core)
 utilisation    decider               59.58% (2,912.1 um2 cells, 4,887.7 um2 core) PASS
-utilisation    top                   82.33%, partitions counted as macros         no limit
+utilisation    top                   82.40%, partitions counted as macros         no limit
 hold buffers   lane                  0.77% (380 buffers, 27.7 um2)                PASS
 hold buffers   decider               1.36% (542 buffers, 39.5 um2)                PASS
-hold buffers   top                   9.58% (6,625 buffers, 483.0 um2)             PASS
+hold buffers   top                   9.48% (6,608 buffers, 481.7 um2)             PASS
 SLVT           lane                  4.57% (1,205 of 26,345 cells)                PASS
 SLVT           decider               9.02% (2,060 of 22,827 cells)                PASS
-SLVT           top                   10.13% (3,640 of 35,918 cells)               PASS
-idle power     all three             2.84% of the workload's power (estimate)     PASS
-tap spread     top, SS               12.8 ps (estimate)                           PASS
-core skew      all levels, SS        135.0 ps (estimate)                          FAIL
-insertion      all levels, SS        536.3 ps (estimate)                          PASS
+SLVT           top                   10.49% (3,822 of 36,419 cells)               PASS
+idle power     all three, run 020    2.84% of the workload's power (estimate)     PASS
+tap spread     top, SS               21.5 ps (14.5 TT, 10.4 FF; estimate)         FAIL
+core skew      all levels, SS        92.6 ps (91.3 TT, 91.1 FF; estimate)         PASS
+insertion      all levels, SS        526.4 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
 Standard-cell power at the typical corner, over the 2,000-cycle windows of the two runs:

@@ -179,9 +179,10 @@ top-final:
 # each partition's own tree measured on its routed database. Delay ahead of the partitions
 # may take the write gates' check this far below zero before repair (ps).
 ECO_GATING_DEFICIT ?= 60
+ECO_SCRIPT ?= $(RQD_ROOT)/flow/rqd_top/eco.tcl
 top-eco: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco: top-partition-insertion
-	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATING_DEFICIT=$(ECO_GATING_DEFICIT) TAP_INSERTION=$(abspath $(TOP_TAPS))
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'

@@ -34,3 +34,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020,rqd_top,global route,15.8,0.0,3.8,0,,,
 020,rqd_top,GDS,-20.7,-73.7,-3.7,0,0,5034.7,35815
 020,rqd_top,ECO and GDS,19.1,0.0,7.3,0,0,5043.0,35918
+021,rqd_top,detailed placement,0.9,0.0,0.3,,,,
+021,rqd_top,clock tree,11.1,0.0,6.7,,,,
+021,rqd_top,global route,15.9,0.0,-26.6,0,,,
+021,rqd_top,GDS,-6.9,-17.4,-11.3,0,0,5053.8,36073
+021,rqd_top,ECO and GDS,-85.0,-2258.7,-23.8,0,0,5082.9,36419

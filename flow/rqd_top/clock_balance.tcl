@@ -36,10 +36,15 @@ proc delay_ahead {inst pin_name} {
   $input connect $net
   [$buffer findITerm Y] connect $net
   $inst setDoNotTouch $touched
+  return [settle_buffer $buffer $upstream $net $inst]
+}
+
+# held nets and the buffer placed on its anchor, for detailed placement to legalise
+proc settle_buffer {buffer upstream net anchor} {
   foreach item [list $upstream $net $buffer] {
     $item setDoNotTouch true
   }
-  $buffer setLocation {*}[$inst getLocation]
+  $buffer setLocation {*}[$anchor getLocation]
   $buffer setPlacementStatus PLACED
   return $buffer
 }
@@ -116,12 +121,7 @@ proc delay_group {group} {
     $iterm disconnect
     $iterm connect $net
   }
-  foreach item [list $upstream $net $buffer] {
-    $item setDoNotTouch true
-  }
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  return [settle_buffer $buffer $upstream $net $driver]
 }
 
 proc arrivals_mean {pins} {
