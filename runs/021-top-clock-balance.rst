@@ -116,3 +116,8 @@ The record check compares with run 020's recorded figures, which this run's timi
 masters in the final database, which carry the supply pieces. Handing off the LEFs with the
 pieces, while the top's grid is still built on whole straps, would settle it, and was not
 done.
+
+With the pending rows brought up to date, ``signoff run --only
+ir,clocks,macros,slack,electrical,record`` on the same database gives ir and clocks PASS and
+the other four OPEN on their listed rows (SIGNOFF PARTIAL). The full verdict stays not
+signed off.
