@@ -17,6 +17,8 @@ partition_backend = $(call partition_orfs,$(1),$(BACKEND_VARIANT),$(2) \
 	BACKEND_SDC=$(RQD_ROOT)/constraints/$(1).sdc \
 	CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
 	CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET) \
+	SKIP_INCREMENTAL_REPAIR=1 \
+	PRE_GLOBAL_ROUTE_TCL=$(BACKEND_DIR)/pre_global_route.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(BACKEND_DIR)/post_global_route.tcl)
 
 # $(1) level, $(2) corner, $(3) mode, $(4) extra settings

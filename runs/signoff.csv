@@ -6,18 +6,18 @@ rqd_decider,bench_idle_start_ns,5542.8
 rqd_decider,bench_lane_messages_per_cycle,1
 rqd_decider,bench_workload_end_ns,7859.4
 rqd_decider,bench_workload_start_ns,5921
-rqd_decider,cell_area_um2,2912.08
+rqd_decider,cell_area_um2,2908.05
 rqd_decider,core_area_um2,4887.68
 rqd_decider,die_area_um2,5080.84
 rqd_decider,excepted_endpoints,0
 rqd_decider,exceptions,2
-rqd_decider,hold_slack_ns,0.008304
+rqd_decider,hold_slack_ns,0.008457
 rqd_decider,period_ns,0.969697
-rqd_decider,power_mw,4.46006
-rqd_decider,setup_slack_ns,0.036026
+rqd_decider,power_mw,4.42907
+rqd_decider,setup_slack_ns,0.026854
 rqd_decider,synth_cells,20847
 rqd_decider,timed_endpoints,8396
-rqd_decider,wire_length_um,71948.9
+rqd_decider,wire_length_um,71687.5
 rqd_lane,bench_actions_per_cycle,1
 rqd_lane,bench_cycles,9045
 rqd_lane,bench_idle_end_ns,7482.2
