@@ -39,3 +39,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021,rqd_top,global route,15.9,0.0,-26.6,0,,,
 021,rqd_top,GDS,-6.9,-17.4,-11.3,0,0,5053.8,36073
 021,rqd_top,ECO and GDS,-85.0,-2258.7,-23.8,0,0,5082.9,36419
+023,rqd_decider,global route,1.7,0.0,8.4,0,,,
+023,rqd_decider,GDS,26.9,0.0,8.5,0,0,2908.1,22735
+105,rqd_lane,global route,18.4,0.0,8.6,0,,,
+105,rqd_lane,GDS,11.8,0.0,3.9,0,0,3629.0,26374
