@@ -88,7 +88,7 @@ Clock tree
 
 A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target of 190 ps at SS (the lane's unpadded tree), so that the lanes (with SRAMs) and the decider (without) reach their registers at the same time. Buffers between the clock pin and the tree's root pad the decider to the target.
 
-The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. On the routed database the ECO then brings the mean arrival of the top's registers and of the partitions' registers (tap arrival plus the partition's own tree, measured on its routed database) together. Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021).
+The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. For the taps, each partition's own tree is measured on its routed database, and the placement estimate of the taps is scaled by 0.86, the ratio of extracted to estimated arrival at a lane's tap in run 021 (232.7 against 269.8 ps at SS); the top's own trees read within 2% of extraction there. On the routed database the ECO then brings the mean arrival of the top's registers and of the partitions' registers (tap arrival plus the partition's own tree, measured on its routed database) together. Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021).
 
 =========================== ========== =============================================
 figure                      target     why
@@ -152,7 +152,7 @@ Power
 
 Each partition has M1 rails, M4 and M5 straps and M5 supply pins. The top has an M8 and M9 mesh fed from a stated bump pattern, with M1 rails and straps in its own regions. The static drop limit of 3% per rail is shared out between the levels, since their drops add: 1% inside a partition and 2% in the top. Each SRAM draws 4 mW.
 
-A stacked via from M5 to M8 has seven rows of cuts. A full stack under a 1.6 um strap left pads 1.5 um tall on M6, beyond the 640 nm width limit, and its end cuts on the edge of the M7 pad. The drop analysis loads a partition's current at the middle of each of its supply pin shapes, while the rows draw it all along each strap. The top's final database therefore adds to each partition strap abutting pieces of one rail pitch (0.54 um), which cover exactly the strap and leave the layout unchanged. On run 020's database a trial of the same analysis with these pieces gave 0.34% in place of 5.08%.
+A stacked via from M5 to M8 has seven rows of cuts. A full stack under a 1.6 um strap left pads 1.5 um tall on M6, beyond the 640 nm width limit, and its end cuts on the edge of the M7 pad. The drop analysis loads a partition's current at the middle of each of its supply pin shapes, while the rows draw it all along each strap. Each partition's hand-off LEF therefore gives every strap also as abutting pieces of one rail pitch (0.54 um), which cover exactly the strap and leave the layout unchanged, and the top is built on that LEF. The top's grid came out the same with and without the pieces. On run 020's database a trial of the same analysis with these pieces gave 0.34% in place of 5.08%.
 
 The idle standard-cell power with the feed quiet must stay at or below 15% of the power of the sustained workload. With every gate closed, only the feed registers (loaded on valid alone), the gate-enable registers, the reset and ring logic and the clock tree down to the root gates still see the clock.
 
@@ -166,7 +166,7 @@ mode        setting
 ``shift``   ``scan_en`` 1, both clocks at 100 MHz from the tester
 =========== ========================================================================
 
-There are 13 scan chains (interface page, Scan). Chains never mix clocks, never leave their level, and never end on a synchroniser's first stage; the reset synchronisers are not scanned.
+There are 13 scan chains (interface page, Scan). Chains never mix clocks, never leave their level, and never end on a synchroniser's first stage; the reset synchronisers are not scanned. At the top, registers on one clock net (a write gate's words, or the free registers) follow each other in a chain, so that shift paths cross between clock branches only where a chain passes from one group to the next; stitched by placement alone, word-to-word shift paths between write gates missed hold at FF by up to 23.8 ps (run 021).
 
 Timing corners
 --------------

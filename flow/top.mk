@@ -23,7 +23,11 @@ TOP_CORES ?= 4
 # -j1: see partition_orfs
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
-	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET)
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET) \
+	TRUNK_CORRELATION=$(TRUNK_CORRELATION)
+
+# Extracted over estimated clock arrival at a lane's tap, run 021 (post_cts.tcl, step 3)
+TRUNK_CORRELATION := 0.86
 
 # $(1) partition
 define top_partition_views
@@ -87,10 +91,11 @@ top-clock-views:
 
 # The tree starts from the placement after its last setup repair. The H-tree goes in
 # ahead of the builder (htree.tcl), and repair follows it (post_cts.tcl).
+# Each partition's tree is measured first where the partition is routed.
 top-cts: TOP_VIEWS = $(TOP_CLOCK_VIEWS)
-top-cts:
+top-cts: top-partition-insertion
 	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) do-cts TAP_INSERTION=$(abspath $(TOP_TAPS))
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 
 # Tap report at each corner, one corner a session, on the routed top where there is one.

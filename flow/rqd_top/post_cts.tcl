@@ -85,22 +85,42 @@ foreach {tap net} $trees {
 
 # 3. partitions' taps alike, up to the top's trees. The write gates' enables come from the
 # lanes, so a delay there comes off their gating check, which the repair below restores.
+# A partition's registers come at its tap plus its own tree: measured on its routed
+# database where there is one (TAP_INSERTION, make top-partition-insertion), else the
+# common target derated by 5% like the arrivals here. The placement estimate of the taps
+# is scaled by TRUNK_CORRELATION: in run 021 it put a lane's tap at 269.8 ps at SS where
+# extraction of the routed trunk gave 232.7 ps (0.86), about a third of it on the port's
+# net to the root buffer, while the top's own trees read within 2% of extraction.
 set tap_pins {}
 set partition_taps {}
+set own_trees {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend tap_pins [$inst getName]/clk
     lappend partition_taps clk_tap_buffer_[$inst getName]
+    set own [expr {1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+    set file [expr {[info exists ::env(TAP_INSERTION)] ? "$::env(TAP_INSERTION)/[[$inst getMaster] getName]_slow.txt" : ""}]
+    if {$file ne "" && [file exists $file]} {
+      set channel [open $file]
+      set own [string trim [read $channel]]
+      close $channel
+    }
+    lappend own_trees $own
   }
 }
-set estimate [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+set own_tree [expr {[::tcl::mathop::+ {*}$own_trees] / [llength $own_trees]}]
+utl::info FLW 978 [format "clock: partitions' own trees %.1f ps (mean), taps scaled by %.2f" $own_tree $::env(TRUNK_CORRELATION)]
+proc partition_estimate {tap_pins own_tree} {
+  return [expr {$::env(TRUNK_CORRELATION) * [mean_arrival $tap_pins slow] + $own_tree}]
+}
+set estimate [partition_estimate $tap_pins $own_tree]
 set count 0
 set stage 15.0
 while {$target - $estimate > $stage / 2 && $count < 12} {
   foreach tap $partition_taps {
     delay_tap $tap p$count
   }
-  set after [expr {[mean_arrival $tap_pins slow] + 1.05 * $::env(CLOCK_INSERTION_TARGET)}]
+  set after [partition_estimate $tap_pins $own_tree]
   set stage [expr {max(5.0, $after - $estimate)}]
   set estimate $after
   incr count

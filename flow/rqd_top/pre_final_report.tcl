@@ -17,7 +17,3 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 957 "final: $renamed nets renamed apart from instances"
-
-# The partitions' supply pins in pieces for the drop analysis (supply_pieces.tcl)
-source [file join [file dirname [info script]] supply_pieces.tcl]
-supply_pieces

@@ -123,6 +123,24 @@ proc chain_order {flops} {
   return $ordered
 }
 
+# Registers on one clock net (a write gate's words, or the free registers) follow each
+# other in the chain, each group in its placement order, the groups in the order in which
+# the serpentine first meets them. Stitched by placement alone, a chain went from word to
+# word between write gates whose clocks differed by 61 ps at FF, and 352 shift paths missed
+# hold there (run 021). Now only the steps between groups cross branches.
+proc clock_groups {ordered} {
+  set groups {}
+  foreach inst $ordered {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set result {}
+  dict for {net members} $groups {
+    lappend result {*}$members
+  }
+  puts "scan: [llength $ordered] registers in [dict size $groups] clock groups"
+  return $result
+}
+
 # The register that a synchroniser's first stage feeds, directly or through one inverter
 proc second_stage {inst} {
   set net [[$inst findITerm QN] getNet]
@@ -237,7 +255,7 @@ proc stitch_chains {} {
     if {![dict exists $domains $port]} {
       error "scan: no registers on $port"
     }
-    set ordered [keep_synchronisers [chain_order [dict get $domains $port]]]
+    set ordered [keep_synchronisers [clock_groups [chain_order [dict get $domains $port]]]]
     set total [llength $ordered]
     set chains [llength $indices]
     set first 0
