@@ -196,7 +196,21 @@ top-eco: top-partition-insertion
 	$(call top_corner_report,slow,shift)
 	$(call top_corner_report,fast,shift)
 
-top-backend: top-cts top-route top-final top-eco
+# Electrical ECO on the timing ECO's database (eco_electrical.tcl): drivers of pins over the
+# slew limit with extracted wires, and the trunk's nets routed again under their own rule.
+# Its router runs on eight threads.
+top-eco-electrical: TOP_VIEWS = $(TOP_FINAL_VIEWS)
+top-eco-electrical: TOP_CORES = 8
+top-eco-electrical:
+	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
+	$(call top_corner_report,slow,func)
+	$(call top_corner_report,fast,func)
+	$(call top_corner_report,slow,shift)
+	$(call top_corner_report,fast,shift)
+
+top-backend: top-cts top-route top-final top-eco top-eco-electrical
 
 top-report:
 	SIGNOFF_MODE=func TOP_ODB=$(TOP_BUILD)/placed.odb TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
@@ -211,4 +225,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-partition-insertion top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-route top-final top-eco top-backend top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-backend top-report top-image top-clean

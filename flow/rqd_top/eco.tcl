@@ -22,8 +22,15 @@ slack_line "extracted, before"
 # Cells as routed, to find what the repair touches
 set block [ord::get_db_block]
 set before {}
+set pin_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
 }
 remove_fillers
 
@@ -140,47 +147,79 @@ repair_design -verbose
 
 # The repair re-estimates the nets it changes from placement. Setup gets a margin for the
 # difference between that estimate and the extracted wires.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap,buffer -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Slew again, with a margin: the hold buffers came after the first pass, and in run 020
 # 42 of their pins broke the limit once the full re-route had lengthened their nets.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-detailed_placement
-check_placement -verbose
 
-# Nets on a new, resized or moved cell are counted. Routing only those stopped at pins of
-# untouched cells beside them (DRT-1231 on a word's SI pin), so every signal wire goes and
-# the router lays them all again on the new guides.
-set touched {}
+# Unchanged cells are locked while the new and resized ones are legalised, so that only
+# those move.
+set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     continue
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net is routed again on its guides; only the guides of the nets that the
+# repair changed are new. Routing only the changed nets (and those of the cells abutting
+# them) stopped at pins of untouched cells without an access point (DRT-1231), once per
+# run of the router, and routing again after such a stop left 380 to 1,472 shorts and
+# spacing markers that the router could not clear (run 021's database, run 024). Clock
+# nets off the changed cells keep their wires, so that the tree's skew stays as extracted.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $pin_nets $pin] && [dict get $pin_nets $pin] ne [$net getName]} {
+      dict set touched [$net getName] $net
+      set old [$block findNet [dict get $pin_nets $pin]]
+      if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
       }
     }
   }
 }
-utl::info FLW 961 "eco: [dict size $touched] nets on changed cells"
-# Clock nets off the changed cells keep their wires, so that the tree's skew stays as
-# extracted: after a full re-route hold at FF read 32 ps worse than the repair's estimate.
+set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
     continue
   }
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
 }
+utl::info FLW 961 "eco: [llength $changed] new or resized cells, [dict size $touched] nets on them or with moved pins, $unwired nets routed again"
 
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_supplies.tcl]
