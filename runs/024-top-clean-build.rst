@@ -62,3 +62,39 @@ extracted database (``BUFx2`` to ``BUFx3``, 298.8 ps) and routes the trunk's net
 under their own rule; the router ended with no violation. ``repair_design`` found nothing
 there, since it sees no parasitics from a SPEF (EST-0027). The trunk's new wires cost
 16.4 ps of setup at SS.
+
+Sign-off and figures
+--------------------
+
+``signoff run signoff/rqd_top.toml --record`` on the final database (after the electrical
+round)::
+
+    SIGNOFF PASS rqd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +2.8 ps at SS, hold +6.0 ps at FF, static drop 0.41%, 0 router violations and
+DRC, LVS, macros (the hand-off LEFs with their supply pieces) and every clock item passing.
+
+Own figures on the final database (``make top-tap-report``, ``make figures-clock``,
+``make figures``, ``make figures-power``; estimates):
+
+=============================== ========== ========== ==========
+figure                          SS         TT         FF
+=============================== ========== ========== ==========
+partition tap spread (ps)       34.6       24.2       19.5
+  before the electrical round   16.2       11.3       8.4
+core skew, all levels (ps)      101.2      68.8       61.7
+  before the electrical round   85.6       68.8       61.7
+latest register (ps)            558.9      406.4      328.0
+=============================== ========== ========== ==========
+
+Hold buffers take 3.10% of the top's cell area (2,028 buffers; 9.48% in run 021), SLVT
+cells 12.14% of 31,950, idle power 2.88% of the chip's standard-cell power with the
+workload's. The scan shift check passes on the top's final netlist. The tap spread and core
+skew miss at SS because the electrical round routed the trunk's nets again and
+``u_lane3``'s tap came 20 to 30 ps later; evening the taps out after that round is not yet
+done.
+
+Flat timing across both levels (``make flat-timing``, each level's sign-off netlist and
+extracted parasitics, one session a corner and mode): setup +4.0 ps at SS, hold +3.9 ps at
+FF in func and shift, 51,797 endpoints, every loaded net annotated (FLAT TIMING PASS). The
+flat timing check's self-test fails, as it must, without the fast corner's parasitics and with one register's clock pin left open.

@@ -43,3 +43,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023,rqd_decider,GDS,26.9,0.0,8.5,0,0,2908.1,22735
 105,rqd_lane,global route,18.4,0.0,8.6,0,,,
 105,rqd_lane,GDS,11.8,0.0,3.9,0,0,3629.0,26374
+024,rqd_top,clock tree,13.9,0.0,5.1,,,,
+024,rqd_top,global route,14.9,0.0,-27.8,0,,,
+024,rqd_top,GDS,-19.0,-54.1,-13.9,0,0,,
+024,rqd_top,ECO and GDS,19.2,0.0,6.0,0,0,4765.7,31950
+024,rqd_top,electrical ECO and GDS,2.8,0.0,6.0,0,0,4765.8,31950

@@ -4,31 +4,31 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Routed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_final.png)
 
-**Status: not signed off.** Both partitions pass sign-off: `rqd_lane` (run 104) and `rqd_decider` (run 019) give SIGNOFF PASS on their routed databases. The top was taken through its clock tree, routing and a scripted ECO again in run 021, with balanced clock trees, a grid whose via stacks keep to the kit's width rules and the partitions' supply pins given in pieces for the drop analysis. Its sign-off run passes static drop (0.41%), clocks, DRC and LVS, and fails setup (-85.0 ps at SS) and hold (-23.8 ps at FF) after the ECO's re-route, four slew pins, and the comparison of the partitions' hand-off LEFs with the layout. Every miss is listed in `signoff/pending`. `make signoff` does not yet complete from a clean checkout (run 022).
+**Status: every level gives SIGNOFF PASS.** `rqd_lane` (run 105), `rqd_decider` (run 023) and `rqd_top` (run 024) pass every check of the installed `signoff` command on their final databases, with the figures recorded in `runs/signoff.csv`; the partitions were rebuilt from a clean build and the top on their hand-off views. Two of the project's own figures miss and are listed in `signoff/pending`: the partition tap spread (34.6 ps at SS against 20) and the core skew across levels (101.2 ps at SS against 100), both since the last ECO round re-routed the clock trunk. Flat timing across both levels passes (setup +4.0 ps at SS, hold +3.9 ps at FF). `make signoff` was run in steps for run 024, not as one command (Known gaps).
 
 RTL freeze: the RTL is frozen at commit d096b64. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates. The partitions' figures come from their sign-off runs and the flow's final reports; the top's from run 021 (its ECO's final database), except where run 020 is named.
+Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates. The partitions' figures come from their sign-off runs and the flow's final reports; the top's from run 024 (its final database after both ECO rounds).
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | +7.1 ps | +36.0 ps | -85.0 ps after the ECO, 87 endpoints (listed); -6.9 ps before it; +19.1 ps in run 020 | 104, 019, 021 |
-| hold at FF, 8 ps uncertainty | +4.8 ps (shift), +6.0 ps (func) | +8.3 ps | -23.8 ps, 352 endpoints (listed); flat across levels -5.2 ps in run 020 (listed) | 104, 019, 021 |
+| setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +2.8 ps (+19.2 ps before the electrical ECO) | 105, 023, 024 |
+| hold at FF, 8 ps uncertainty | +3.9 ps (func and shift) | +8.5 ps | +6.0 ps (func), +9.7 ps (shift); flat across levels +3.9 ps | 105, 023, 024 |
 | feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 020 |
-| utilisation 54% lanes, 60% decider | 51.83% | 59.58% | | 104, 019 |
-| tap spread 20 ps | | | 21.5 ps SS (listed), 14.5 TT, 10.4 FF | 021 |
-| core skew 100 ps, all levels | 42.4 ps inside the lane (SRAM pins included) | 10.6 ps inside the decider | 86.4 ps among the top's registers; 92.6 ps across levels at SS, 91.3 TT, 91.1 FF (estimate) | 104, 019, 021 |
-| insertion delay 595 ps | 190.5 ps mean from the lane's pin (SS) | 185.4 ps mean from its pin (SS) | 526.4 ps latest register at SS (estimate) | 104, 019, 021 |
-| hold buffers under 10% of cell area | 0.77% | 1.36% | 9.48% | 104, 019, 021 |
-| idle power at most 15% of the workload's | | | 2.84% of the whole chip's standard-cell power (estimate, not run on run 021) | 020 |
-| SLVT at most 28% of cells | 4.57% | 9.02% | 10.49% | 104, 019, 021 |
-| static IR drop, 1% in a partition and 2% in the top | passes sign-off | passes sign-off | 0.41% VDD, 0.36% VSS with the partitions' supply pins in pieces (5.08% in run 020) | 104, 019, 021 |
-| DRC and LVS | pass sign-off | pass sign-off | both pass sign-off (DRC in the 136 windows checked); 0 router violations | 104, 019, 021 |
+| utilisation 54% lanes, 60% decider | 51.91% | 59.50% | | 105, 023 |
+| tap spread 20 ps | | | 34.6 ps SS, 24.2 TT (listed), 19.5 FF (estimate); 16.2 / 11.3 / 8.4 before the electrical ECO re-routed the trunk | 024 |
+| core skew 100 ps, all levels | 41.3 ps inside the lane (SRAM pins included) | 8.4 ps inside the decider | 101.2 ps across levels at SS (listed), 68.8 TT, 61.7 FF (estimate); 85.6 ps at SS before the electrical ECO | 105, 023, 024 |
+| insertion delay 595 ps | 189.6 ps mean from the lane's pin (SS) | 183.9 ps mean from its pin (SS) | 558.9 ps latest register at SS (estimate) | 105, 023, 024 |
+| hold buffers under 10% of cell area | 0.81% | 1.29% | 3.10% | 105, 023, 024 |
+| idle power at most 15% of the workload's | | | 2.88% of the whole chip's standard-cell power (estimate) | 024 |
+| SLVT at most 28% of cells | 3.59% | 8.85% | 12.14% | 105, 023, 024 |
+| static IR drop, 1% in a partition and 2% in the top | passes sign-off | passes sign-off | passes sign-off, with the partitions' supply pins in pieces in their hand-off LEFs | 105, 023, 024 |
+| DRC and LVS | pass sign-off | pass sign-off | both pass sign-off; static drop 0.41%; 0 router violations | 105, 023, 024 |
 | one decision and one lane message per cycle | | | 1.0 actions and 1.0 messages per cycle | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
-| flat timing across levels with extracted parasitics | | | setup +7.1 ps at SS, hold -5.2 ps at FF on 52 lane-to-arbiter paths (listed); not run on run 021 | 020 |
+| flat timing across levels with extracted parasitics | | | setup +4.0 ps at SS, hold +3.9 ps at FF in func and shift, 51,797 endpoints, every net annotated | 024 |
 | cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,847 | 27,921 | 001, 019, 020 |
 
 The cell counts are above the plan at every level, so `CANDIDATES`, which sets the decider's size, takes its lowest accepted value, 2. The specification's Cell counts section gives the reasons.
@@ -40,10 +40,11 @@ The project's own checks: the four-state reset simulation passes on the RTL and 
 * Eight mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; the testbench's list of survivors (Surviving mutants) gives the reason for each.
 * Icarus rejects some of the RTL's packed-array selects, so the four-state reset check runs the RTL as a word-level Yosys netlist, which treats every `if` as a multiplexer (see Checks beside the sign-off).
 * The flow's own SDC has the func mode's minimum input delay of 30 ps, which hid a shift-mode hold miss in the lane (run 101). The partitions' back end repairs hold once more after global route with a minimum of 0.
-* The tree builder does not balance a gated branch against the registers beside it, so delay buffers balance the top's trees after it (run 021). They balance at SS. A chain of small buffers shrinks more at FF than a long branch, so skew returns at FF, where the write gates' words missed hold by 23.8 ps on scan paths after the ECO. Delay ahead of the partitions' taps comes off the write gates' gating check, because the arbiter's enables come from the lanes.
-* `make signoff` from a clean checkout stops in the lane's global route, where OpenROAD crashes (signal 11 in pin access) after the stock repair, twice in a row (run 022). The clean build also differs from runs 104 and 019 from placement on, because the flow SDC's false path from `scan_en` came after those partitions were placed. A repair order that avoids the crash was tried and is not adopted, since it means rebuilding and signing off both partitions again.
-* The top's ECO routes the signal nets again, and its repair works on placement estimates for the nets it changes. In run 021 this left setup at -85.0 ps on one lane-to-arbiter path whose re-routed net grew, and a second ECO round stalled in the incremental global route. Setup, hold, four slew pins and the tap spread (21.5 ps at SS) are open.
-* The partitions' supply pins are given in pieces in the top's final database so that the drop analysis loads them as the rows do (Specification, Power). The sign-off's macro check reports that as a difference from the hand-off LEFs, which keep whole straps because the grid is built on them. * Flat timing across levels (hold -5.2 ps at FF in run 020) and idle power were not run on run 021's database.
+* The tree builder does not balance a gated branch against the registers beside it, so delay buffers balance the top's trees after it (run 021). They balance at SS. A chain of small buffers shrinks more at FF than a long branch, so skew returns at FF; the scan chains now keep each clock group together (run 024), which left two word-to-word shift paths at group boundaries for the ECO to repair. Delay ahead of the partitions' taps comes off the write gates' gating check, because the arbiter's enables come from the lanes.
+* The clock tree aligns the partitions' taps on a placement estimate scaled by a factor measured in run 021 (0.86). In run 024 it over-corrected: once routed, the partitions' registers came 27 ps after the top's, and the ECO delayed the top's taps to close the gap.
+* The top's timing ECO routes every signal net again on its guides. Routing only the changed nets stopped on pins without an access point (DRT-1231) and then left shorts that the router could not clear (run 024). The electrical ECO that follows routes the trunk's nets again under their own rule, since the router held the kept trunk wires to the default spacing; that moved `u_lane3`'s tap 20 to 30 ps later, so the tap spread (34.6 ps at SS) and the core skew across levels (101.2 ps at SS) now miss, and setup fell from +19.2 to +2.8 ps.
+* `make signoff` was run in steps in run 024 (the partitions' builds as `make signoff` makes them, then the top's stages one by one, the electrical ECO before its make target existed), not as the one command from a clean checkout; its last uninterrupted run from a clean checkout is run 022, which stopped in the lane's route before the repair order changed.
+* The lane's own hold slack at FF is +3.9 ps, and flat timing across both levels reads +3.9 ps too; the lane keeps no margin for a flat analysis that reads worse than the block alone.
 
 ## Tools
 
@@ -63,7 +64,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, 
 | `make model` | model-checks the lane's message rules and pipeline (outside CI) |
 | `make lane-place`, `make decider-place`, `make top-place` | synthesis, floorplan and placement of a level under `build/` |
 | `make lane-backend`, `make decider-backend` | a partition's clock tree, routing, GDS and final reports |
-| `make top-backend TOP_VIEWS=build/handoff` | the top's H-tree and clock tree, routing, GDS and its timing ECO |
+| `make top-backend TOP_VIEWS=build/handoff` | the top's H-tree and clock tree, routing, GDS, its timing ECO and its electrical ECO |
 | `make handoff`, `make budgets` | every level's hand-off views and the partitions' port budgets |
 | `make xreset`, `make scan-shift LEVEL=rqd_lane` | the project's own reset and scan checks |
 | `make flat-timing`, `make figures LEVEL=...`, `make figures-power`, `make figures-clock`, `make top-tap-report` | flat timing and the figures that sign-off does not measure |
