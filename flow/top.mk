@@ -169,6 +169,16 @@ top-route:
 top_corner_report = $(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/backend/report_final.tcl \
 	RUN_LOG_NAME_STEM=6_3_report_$(1)_$(2) BACKEND_SDC=$(RQD_ROOT)/constraints/rqd_top.sdc CORNERS=$(1) BACKEND_MODE=$(2)
 
+# final report, GDS and corner reports again after an ECO round
+define top_after_eco
+$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
+	$(call top_corner_report,slow,func)
+	$(call top_corner_report,fast,func)
+	$(call top_corner_report,slow,shift)
+	$(call top_corner_report,fast,shift)
+endef
+
 top-final: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-final:
 	$(TOP_ORFS) do-finish
@@ -189,12 +199,7 @@ top-eco: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco: top-partition-insertion
 	$(TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_GATING_DEFICIT=$(ECO_GATING_DEFICIT) TAP_INSERTION=$(abspath $(TOP_TAPS))
-	$(TOP_ORFS) do-6_report
-	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
-	$(call top_corner_report,slow,func)
-	$(call top_corner_report,fast,func)
-	$(call top_corner_report,slow,shift)
-	$(call top_corner_report,fast,shift)
+	$(top_after_eco)
 
 # Electrical ECO on the timing ECO's database (eco_electrical.tcl): drivers of pins over the
 # slew limit with extracted wires, and the trunk's nets routed again under their own rule.
@@ -203,12 +208,7 @@ top-eco-electrical: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco-electrical: TOP_CORES = 8
 top-eco-electrical:
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical
-	$(TOP_ORFS) do-6_report
-	$(TOP_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
-	$(call top_corner_report,slow,func)
-	$(call top_corner_report,fast,func)
-	$(call top_corner_report,slow,shift)
-	$(call top_corner_report,fast,shift)
+	$(top_after_eco)
 
 top-backend: top-cts top-route top-final top-eco top-eco-electrical
 

@@ -1,37 +1,12 @@
 # Timing ECO on the routed top: repair with extracted parasitics, then route the touched nets
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 proc slack_line {label} {
   utl::info FLW 960 [format "eco: %s, setup %.1f ps at SS, hold %.1f ps at FF" $label \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
 slack_line "extracted, before"
-
-# Cells as routed, to find what the repair touches
-set block [ord::get_db_block]
-set before {}
-set pin_nets {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-}
 remove_fillers
 
 # The router follows the repair's changes, or the resizer's callbacks find no router (a
@@ -190,22 +165,7 @@ foreach inst $changed {
     }
   }
 }
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[dict exists $pin_nets $pin] && [dict get $pin_nets $pin] ne [$net getName]} {
-      dict set touched [$net getName] $net
-      set old [$block findNet [dict get $pin_nets $pin]]
-      if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
-      }
-    }
-  }
-}
+set touched [dict merge $touched [moved_pin_nets $pin_nets]]
 set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {

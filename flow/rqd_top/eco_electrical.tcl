@@ -6,31 +6,7 @@
 # extracted (run 024: one 53 um net behind a BUFx2, 353 ps at SS against 320). This round
 # changes only the drivers of the pins over the limit on the extracted database.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
-
-set block [ord::get_db_block]
-set before {}
-set pin_nets {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 utl::info FLW 965 [format "eco: electrical, before: setup %.1f ps at SS, hold %.1f ps at FF" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 report_check_types -max_slew -max_capacitance -violators
@@ -104,25 +80,18 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set changed [expr {![dict exists $before $name] ||
-    [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin $name/[[$iterm getMTerm] getName]
-    if {$changed || ([dict exists $pin_nets $pin] && [dict get $pin_nets $pin] ne [$net getName])} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
-      if {[dict exists $pin_nets $pin]} {
-        set old [$block findNet [dict get $pin_nets $pin]]
-        if {$old ne "NULL"} {
-          dict set touched [$old getName] $old
-        }
-      }
     }
   }
 }
+set touched [dict merge $touched [moved_pin_nets $pin_nets]]
+
 # The trunk's nets (non-default rule, twice the spacing on M6 and M7) are routed again
 # too. The timing ECO kept their wires and routed the signal nets beside them, and the
 # router then held those kept wires to the default spacing only: sign-off's check found 66
