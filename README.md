@@ -16,7 +16,7 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +2.8 ps (+19.2 ps before the electrical ECO) | 105, 023, 024 |
 | hold at FF, 8 ps uncertainty | +3.9 ps (func and shift) | +8.5 ps | +6.0 ps (func), +9.7 ps (shift); flat across levels +3.9 ps | 105, 023, 024 |
-| feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 020 |
+| feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 105, 023, 024 |
 | utilisation 54% lanes, 60% decider | 51.91% | 59.50% | | 105, 023 |
 | tap spread 20 ps | | | 34.6 ps SS, 24.2 TT (listed), 19.5 FF (estimate); 16.2 / 11.3 / 8.4 before the electrical ECO re-routed the trunk | 024 |
 | core skew 100 ps, all levels | 41.3 ps inside the lane (SRAM pins included) | 8.4 ps inside the decider | 101.2 ps across levels at SS (listed), 68.8 TT, 61.7 FF (estimate); 85.6 ps at SS before the electrical ECO | 105, 023, 024 |
@@ -29,7 +29,7 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 | one decision and one lane message per cycle | | | 1.0 actions and 1.0 messages per cycle | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
 | flat timing across levels with extracted parasitics | | | setup +4.0 ps at SS, hold +3.9 ps at FF in func and shift, 51,797 endpoints, every net annotated | 024 |
-| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,847 | 27,921 | 001, 019, 020 |
+| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,847 | 27,916 | 105, 023, 024 |
 
 The cell counts are above the plan at every level, so `CANDIDATES`, which sets the decider's size, takes its lowest accepted value, 2. The specification's Cell counts section gives the reasons.
 
