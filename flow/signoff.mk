@@ -25,11 +25,12 @@ signoff-decider-build:
 	$(MAKE) decider-backend > $(SIGNOFF_LOGS)/decider_backend.log 2>&1
 
 # The top's run reads the partitions' runs, so it comes last. OPEN exits 0, FAIL does not.
+# Each run's figures go to runs/signoff.csv.
 signoff-runs:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	for level in rqd_lane rqd_decider rqd_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$level.log; \
 	done; \
 	exit $$status
