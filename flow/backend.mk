@@ -45,7 +45,13 @@ $(1)-final: $(PLATFORM_COPY)/fakeregfile_128x64_typical.lib
 	$$(call partition_corner_report,$(2),slow,shift)
 	$$(call partition_corner_report,$(2),fast,shift)
 
-$(1)-backend: $(1)-cts $(1)-route $(1)-final
+# The stages run one after another in sub-makes: as prerequisites of one target they ran
+# side by side under a job server (make -j2 in make signoff), and the final stage read the
+# routed database before the router had written it.
+$(1)-backend:
+	$$(MAKE) --no-print-directory $(1)-cts
+	$$(MAKE) --no-print-directory $(1)-route
+	$$(MAKE) --no-print-directory $(1)-final
 
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-backend
 endef

@@ -210,7 +210,11 @@ top-eco-electrical:
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical
 	$(top_after_eco)
 
-top-backend: top-cts top-route top-final top-eco top-eco-electrical
+# one stage after another (see the partitions' back end)
+top-backend:
+	for stage in top-cts top-route top-final top-eco top-eco-electrical; do \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
 
 top-report:
 	SIGNOFF_MODE=func TOP_ODB=$(TOP_BUILD)/placed.odb TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
