@@ -202,12 +202,26 @@ top-eco: top-partition-insertion
 	$(top_after_eco)
 
 # Electrical ECO on the timing ECO's database (eco_electrical.tcl): drivers of pins over the
-# slew limit with extracted wires, and the trunk's nets routed again under their own rule.
-# Its router runs on eight threads.
+# slew limit with extracted wires, the partitions' taps evened out by delay stages where
+# they stand more than ECO_TAP_SPREAD ps apart at SS (a stage is about 18 ps), and the
+# trunk's nets beside the changed ones routed again under their own rule. Its router runs
+# on eight threads.
+ECO_TAP_SPREAD ?= 8
 top-eco-electrical: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco-electrical: TOP_CORES = 8
 top-eco-electrical:
-	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical
+	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical \
+	  ECO_TAP_SPREAD=$(ECO_TAP_SPREAD)
+	$(top_after_eco)
+
+# Routing ECO for named nets (eco_nets.tcl): ECO_NETS lose their wires and are routed
+# again, for markers that sign-off finds and the router does not. Not part of top-backend:
+# the nets come from a sign-off run.
+top-eco-nets: TOP_VIEWS = $(TOP_FINAL_VIEWS)
+top-eco-nets: TOP_CORES = 8
+top-eco-nets:
+	test -n "$(ECO_NETS)"
+	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_nets ECO_NETS='$(ECO_NETS)'
 	$(top_after_eco)
 
 # one stage after another (see the partitions' back end)
@@ -229,4 +243,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-partition-insertion top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-backend top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-eco-nets top-backend top-report top-image top-clean

@@ -216,3 +216,67 @@ proc gating_slack {} {
   }
   return $worst
 }
+
+# Late arrival at SS at each partition's clock pin, by instance
+proc tap_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set arrivals [$inst getName] [clock_arrival [$inst getName]/clk slow]
+    }
+  }
+  return $arrivals
+}
+
+# The delay buffer right ahead of an input pin taken out again (the first of delay_chain).
+# Returns the buffer's delay with its output wire at SS, or {} where there is none.
+proc remove_delay_ahead {inst pin_name} {
+  set chain [delay_chain $inst $pin_name]
+  if {![llength $chain]} {
+    return {}
+  }
+  set buffer [lindex $chain 0]
+  set input [$inst findITerm $pin_name]
+  set net [$input getNet]
+  set upstream [[$buffer findITerm A] getNet]
+  sta::worst_slack_cmd max
+  set delay [expr {[clock_arrival "[$inst getName]/$pin_name" slow] - \
+    [clock_arrival "[$buffer getName]/A" slow]}]
+  set held [$inst isDoNotTouch]
+  foreach item [list $upstream $net $buffer $inst] {
+    $item setDoNotTouch false
+  }
+  $input disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  $upstream setDoNotTouch true
+  $inst setDoNotTouch $held
+  return $delay
+}
+
+# Delay buffers in a row right ahead of an input pin that remove_delay_ahead could take out
+proc delay_chain {inst pin_name} {
+  set chain {}
+  while 1 {
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      return $chain
+    }
+    set buffer {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![regexp {(_delay_[0-9]+$|^clk_balance_[0-9]+_)} [$buffer getName]] ||
+        ![string match BUF* [[$buffer getMaster] getName]]} {
+      return $chain
+    }
+    lappend chain $buffer
+    set inst $buffer
+    set pin_name A
+  }
+}

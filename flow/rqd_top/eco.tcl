@@ -82,15 +82,6 @@ if {$gap > 6.0 && $allowed > 0} {
   refresh_parasitics
 }
 # partition taps to one arrival
-proc tap_arrivals {} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set arrivals [$inst getName] [clock_arrival [$inst getName]/clk slow]
-    }
-  }
-  return $arrivals
-}
 sta::worst_slack_cmd max
 set arrivals [tap_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -128,34 +119,19 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # 42 of their pins broke the limit once the full re-route had lengthened their nets.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-# Unchanged cells are locked while the new and resized ones are legalised, so that only
-# those move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only the new and resized cells move.
+set changed [legalise_changed $before]
 
 # Every signal net is routed again on its guides; only the guides of the nets that the
 # repair changed are new. Routing only the changed nets (and those of the cells abutting
 # them) stopped at pins of untouched cells without an access point (DRT-1231), once per
 # run of the router, and routing again after such a stop left 380 to 1,472 shorts and
 # spacing markers that the router could not clear (run 021's database, run 024). Clock
-# nets off the changed cells keep their wires, so that the tree's skew stays as extracted.
+# nets off the changed cells keep their wires, so that the tree's skew stays as extracted,
+# except the trunk's (non-default rule, twice the spacing on M6 and M7): the router holds
+# kept wires to the default spacing only, and sign-off found 66 spacing markers between
+# kept trunk wires and the signal wires routed beside them (run 024). Routed again here
+# with the signal nets, as in the first detailed route, the trunk gets its own rule.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -168,7 +144,7 @@ foreach inst $changed {
 set touched [dict merge $touched [moved_pin_nets $pin_nets]]
 set unwired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![dict exists $touched [$net getName]]} {
     continue
   }
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -51,3 +51,25 @@ proc moved_pin_nets {pin_nets} {
   }
   return $nets
 }
+
+# New and resized cells legalised while every unchanged placed cell is locked, so that
+# only those move. Returns the new and resized cells.
+proc legalise_changed {before} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $changed
+}

@@ -1,10 +1,11 @@
 # Electrical ECO on the routed top: slew and capacitance repair with extracted wires, then
-# routing of the changed nets alone
+# routing of the changed nets and of the trunk's nets beside them
 #
 # The timing ECO (eco.tcl) repairs on placement estimates for the nets that it changes and
 # routes every signal net again, so a long net can come out over the slew limit once
 # extracted (run 024: one 53 um net behind a BUFx2, 353 ps at SS against 320). This round
-# changes only the drivers of the pins over the limit on the extracted database.
+# changes only the drivers of the pins over the limit on the extracted database, and the
+# delay buffers right ahead of the partitions' taps.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 utl::info FLW 965 [format "eco: electrical, before: setup %.1f ps at SS, hold %.1f ps at FF" \
@@ -60,21 +61,106 @@ dict for {pin limit} $pins {
 utl::info FLW 971 [format "eco: electrical, %d drivers swapped; setup %.1f ps at SS, hold %.1f ps at FF" \
   $swapped [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The partitions' taps evened out on the extracted trunk. Run 024 routed the trunk again
+# in this round, after the timing ECO had balanced the taps, and u_lane3's tap came 20 to
+# 30 ps later (spread 34.6 ps at SS against 20). The trunk is now routed in the timing ECO,
+# so its wires here are the ones that sign-off reads, and this round only moves delay
+# buffers right ahead of the tap buffers: each tap gets the whole number of stages, taken
+# out of its row of delay buffers or added to it, that brings the taps closest together,
+# with the fewest stages added (each added stage comes off the write gates' check when it
+# is a lane's). A stage's delay is the mean of the buffers now ahead of the taps.
+source [file join [file dirname [info script]] clock_balance.tcl]
+proc refresh_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+sta::worst_slack_cmd max
+set arrivals [tap_arrivals]
+set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+set removable {}
+set stages {}
+dict for {name arrival} $arrivals {
+  set tap [$block findInst clk_tap_buffer_$name]
+  set chain [delay_chain $tap A]
+  dict set removable $name [llength $chain]
+  if {[llength $chain]} {
+    lappend stages [expr {$arrival - [clock_arrival "[[lindex $chain 0] getName]/A" slow]}]
+  }
 }
-check_placement -verbose
+set stage [expr {[llength $stages] ? [::tcl::mathop::+ {*}$stages] / [llength $stages] : 18.0}]
+set plan {}
+if {$spread > $::env(ECO_TAP_SPREAD)} {
+  # keys {width added moves}, compared in that order
+  proc key_less {a b} {
+    foreach x $a y $b {
+      if {$x != $y} {
+        return [expr {$x < $y}]
+      }
+    }
+    return 0
+  }
+  # every target that some tap can reach, and the best stage count of each tap for it
+  set best {}
+  dict for {name arrival} $arrivals {
+    for {set k [expr {-[dict get $removable $name]}]} {$k <= 4} {incr k} {
+      set target [expr {$arrival + $k * $stage}]
+      set counts {}
+      set reached {}
+      dict for {other time} $arrivals {
+        set low [expr {-[dict get $removable $other]}]
+        set count [expr {max($low, min(4, int(round(($target - $time) / $stage))))}]
+        dict set counts $other $count
+        lappend reached [expr {$time + $count * $stage}]
+      }
+      set width [expr {[tcl::mathfunc::max {*}$reached] - [tcl::mathfunc::min {*}$reached]}]
+      set added 0
+      set moves 0
+      foreach count [dict values $counts] {
+        incr added [expr {max(0, $count)}]
+        incr moves [expr {abs($count)}]
+      }
+      set key [list [expr {round($width)}] $added $moves]
+      if {$best eq "" || [key_less $key [lindex $best 0]]} {
+        set best [list $key $counts $width]
+      }
+    }
+  }
+  if {[lindex $best 2] < $spread} {
+    set plan [lindex $best 1]
+  }
+}
+set removed 0
+set inserted 0
+dict for {name count} $plan {
+  set tap [$block findInst clk_tap_buffer_$name]
+  for {set i 0} {$i < -$count} {incr i} {
+    if {[remove_delay_ahead $tap A] eq ""} {
+      utl::error FLW 972 "eco: electrical, no delay buffer left ahead of clk_tap_buffer_$name"
+    }
+    incr removed
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    delay_ahead $tap A
+    incr inserted
+  }
+  utl::info FLW 973 [format "eco: electrical, tap %s at %.1f ps, %+d stages, expected %.1f ps (SS)" $name \
+    [dict get $arrivals $name] $count [expr {[dict get $arrivals $name] + $count * $stage}]]
+}
+utl::info FLW 974 [format "eco: electrical, partition taps %.1f ps apart at SS; stage %.1f ps; %d delay buffers out, %d in; %s" \
+  $spread $stage $removed $inserted [expr {[llength $plan] ? [format "expected %.1f ps apart" [lindex $best 2]] : "left as they are"}]]
+if {$removed + $inserted > 0} {
+  refresh_parasitics
+  sta::worst_slack_cmd max
+  set after [tap_arrivals]
+  utl::info FLW 978 [format "eco: electrical, taps %.1f ps apart with new nets estimated; setup %.1f ps at SS, hold %.1f ps at FF" \
+    [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}] \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+}
+
+# Only new and resized cells move.
+legalise_changed $before
 
 # Nets on new, resized or moved cells, and nets that gained or lost a pin, lose their wires.
 set touched {}
@@ -92,16 +178,62 @@ foreach inst [$block getInsts] {
 }
 set touched [dict merge $touched [moved_pin_nets $pin_nets]]
 
-# The trunk's nets (non-default rule, twice the spacing on M6 and M7) are routed again
-# too. The timing ECO kept their wires and routed the signal nets beside them, and the
-# router then held those kept wires to the default spacing only: sign-off's check found 66
-# spacing markers between trunk and signal wires on M6 and M7 (run 024). Routed again, the
-# trunk's nets get their own rule, and the router moves the signal wires in their way.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    dict set touched [$net getName] $net
+# A kept trunk wire (non-default rule, twice the spacing on M6 and M7) is held to the
+# default spacing only by the router, so the trunk's nets whose pins' box comes within
+# 5 um of a net routed again here are routed again too, under their own rule (sign-off found
+# 66 spacing markers between kept trunk wires and new signal wires in run 024).
+proc merge_box {box shape} {
+  set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  if {$box eq ""} {
+    return $edges
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+    [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+}
+proc net_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set box [merge_box $box [[$iterm getInst] getBBox]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set box [merge_box $box $shape]
+      }
+    }
+  }
+  return $box
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach net [dict values $touched] {
+  set box [net_box $net]
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
 }
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set box [net_box $net]
+  if {$box eq ""} {
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other u0 v0 u1 v1
+    if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+      dict set touched [$net getName] $net
+      incr trunk
+      break
+    }
+  }
+}
+utl::info FLW 967 "eco: electrical, $trunk trunk nets near them routed again"
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
