@@ -200,25 +200,25 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured on the final routed databases of the lane (run 104), the decider (run 019) and the top after its ECO (run 021; idle power on run 020's top), with the top's tap reports made on its final database and SPEF.
+The figures below were measured on the final routed databases of the lane (run 105), the decider (run 023) and the top after its ECO rounds (run 025), with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
 ============== ===================== ============================================ ========
-utilisation    lane                  51.83% (3,620.3 um2 cells, 1,685.4 um2       PASS
+utilisation    lane                  51.91% (3,629.0 um2 cells, 1,685.4 um2       PASS
                                      SRAMs, 10,237.3 um2 core)
-utilisation    decider               59.58% (2,912.1 um2 cells, 4,887.7 um2 core) PASS
-utilisation    top                   82.40%, partitions counted as macros         no limit
-hold buffers   lane                  0.77% (380 buffers, 27.7 um2)                PASS
-hold buffers   decider               1.36% (542 buffers, 39.5 um2)                PASS
-hold buffers   top                   9.48% (6,608 buffers, 481.7 um2)             PASS
-SLVT           lane                  4.57% (1,205 of 26,345 cells)                PASS
-SLVT           decider               9.02% (2,060 of 22,827 cells)                PASS
-SLVT           top                   10.49% (3,822 of 36,419 cells)               PASS
-idle power     all three, run 020    2.84% of the workload's power (estimate)     PASS
-tap spread     top, SS               21.5 ps (14.5 TT, 10.4 FF; estimate)         FAIL
-core skew      all levels, SS        92.6 ps (91.3 TT, 91.1 FF; estimate)         PASS
-insertion      all levels, SS        526.4 ps (estimate)                          PASS
+utilisation    decider               59.50% (2,908.1 um2 cells, 4,887.7 um2 core) PASS
+utilisation    top                   81.90%, partitions counted as macros         no limit
+hold buffers   lane                  0.81% (403 buffers, 29.4 um2)                PASS
+hold buffers   decider               1.29% (514 buffers, 37.5 um2)                PASS
+hold buffers   top                   3.10% (2,028 buffers, 147.9 um2)             PASS
+SLVT           lane                  3.59% (946 of 26,374 cells)                  PASS
+SLVT           decider               8.85% (2,011 of 22,735 cells)                PASS
+SLVT           top                   12.14% (3,880 of 31,950 cells)               PASS
+idle power     all three             2.88% of the workload's power (estimate)     PASS
+tap spread     top, SS               16.6 ps (12.3 TT, 10.1 FF; estimate)         PASS
+core skew      all levels, SS        85.6 ps (69.3 TT, 61.6 FF; estimate)         PASS
+insertion      all levels, SS        543.0 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
 Standard-cell power at the typical corner, over the 2,000-cycle windows of the two runs:
@@ -226,18 +226,18 @@ Standard-cell power at the typical corner, over the 2,000-cycle windows of the t
 ============= =========== ========= ======== ========== ==============
 instance      level       workload  idle     idle share pins annotated
 ============= =========== ========= ======== ========== ==============
-``dut``       top         9.382 mW  1.730 mW 18.4%      100%
-``u_lane0``   lane        12.653 mW 0.054 mW 0.4%       100%
-``u_lane1``   lane        12.714 mW 0.053 mW 0.4%       100%
-``u_lane2``   lane        12.695 mW 0.054 mW 0.4%       100%
-``u_lane3``   lane        12.644 mW 0.054 mW 0.4%       100%
-``u_decider`` decider     10.710 mW 0.063 mW 0.6%       100%
-whole top                 70.798 mW 2.007 mW 2.8%
+``dut``       top         9.922 mW  1.813 mW 18.3%      100%
+``u_lane0``   lane        12.591 mW 0.043 mW 0.3%       100%
+``u_lane1``   lane        12.653 mW 0.043 mW 0.3%       100%
+``u_lane2``   lane        12.632 mW 0.043 mW 0.3%       100%
+``u_lane3``   lane        12.582 mW 0.043 mW 0.3%       100%
+``u_decider`` decider     10.636 mW 0.059 mW 0.6%       100%
+whole top                 71.017 mW 2.045 mW 2.9%
 ============= =========== ========= ======== ========== ==============
 
-While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers come within half a point of their limit, most of them on the data inputs of the write-gated words.
+While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024).
 
-The core skew fails at every corner (135.0 ps at SS, 117.4 at TT, 106.3 at FF). The top's own registers spread over 109 ps at SS, the write-gated words latest, and the partitions' registers see the clock 45 to 54 ps before the top's mean.
+The top's own registers spread over 85.7 ps at SS (457.4 to 543.0 ps in the tap report), the write-gated words latest; in run 021 the core skew failed at every corner (135.0 ps at SS).
 
 =========================== ================================================================
 self-test                   result

@@ -48,3 +48,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024,rqd_top,GDS,-19.0,-54.1,-13.9,0,0,,
 024,rqd_top,ECO and GDS,19.2,0.0,6.0,0,0,4765.7,31950
 024,rqd_top,electrical ECO and GDS,2.8,0.0,6.0,0,0,4765.8,31950
+025,rqd_top,global route,14.9,0.0,-27.8,0,,,
+025,rqd_top,GDS,-19.0,,-13.9,0,0,,
+025,rqd_top,ECO and GDS,16.6,0.0,6.4,0,0,,
+025,rqd_top,electrical ECO and GDS,16.6,0.0,6.4,0,0,4765.8,31950

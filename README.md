@@ -4,32 +4,32 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Routed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_final.png)
 
-**Status: every level gives SIGNOFF PASS.** `rqd_lane` (run 105), `rqd_decider` (run 023) and `rqd_top` (run 024) pass every check of the installed `signoff` command on their final databases, with the figures recorded in `runs/signoff.csv`; the partitions were rebuilt from a clean build and the top on their hand-off views. Two of the project's own figures miss and are listed in `signoff/pending`: the partition tap spread (34.6 ps at SS against 20) and the core skew across levels (101.2 ps at SS against 100), both since the last ECO round re-routed the clock trunk. Flat timing across both levels passes (setup +4.0 ps at SS, hold +3.9 ps at FF). `make signoff` was run in steps for run 024, not as one command (Known gaps).
+**Status: the partitions give SIGNOFF PASS and the top SIGNOFF OPEN.** `rqd_lane` (run 105) and `rqd_decider` (run 023) pass every check of the installed `signoff` command on their final databases, which `make signoff` rebuilt from a clean checkout file for file. `rqd_top` (run 025) passes every check but one: the routing check finds two M6 spacing markers between trunk nets after the last ECO round, listed in `signoff/pending` (run 024 had passed every check, with the tap spread and core skew missing). Every project figure now meets its target: the partition tap spread is 16.6 ps at SS (20), the core skew across levels 85.6 ps (100), and flat timing across both levels passes (setup +11.8 ps at SS, hold +3.9 ps at FF). The figures are in `runs/signoff.csv`. `make signoff` has not yet run to its end as one command (Known gaps).
 
 RTL freeze: the RTL is frozen at commit d096b64. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates. The partitions' figures come from their sign-off runs and the flow's final reports; the top's from run 024 (its final database after both ECO rounds).
+Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates. The partitions' figures come from their sign-off runs and the flow's final reports; the top's from run 025 (its final database after both ECO rounds).
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +2.8 ps (+19.2 ps before the electrical ECO) | 105, 023, 024 |
-| hold at FF, 8 ps uncertainty | +3.9 ps (func and shift) | +8.5 ps | +6.0 ps (func), +9.7 ps (shift); flat across levels +3.9 ps | 105, 023, 024 |
-| feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 105, 023, 024 |
+| setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +16.6 ps (flow's final report) | 105, 023, 025 |
+| hold at FF, 8 ps uncertainty | +3.9 ps (func and shift) | +8.5 ps | +6.4 ps (func), +9.7 ps (shift); flat across levels +3.9 ps | 105, 023, 025 |
+| feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 105, 023, 025 |
 | utilisation 54% lanes, 60% decider | 51.91% | 59.50% | | 105, 023 |
-| tap spread 20 ps | | | 34.6 ps SS, 24.2 TT (listed), 19.5 FF (estimate); 16.2 / 11.3 / 8.4 before the electrical ECO re-routed the trunk | 024 |
-| core skew 100 ps, all levels | 41.3 ps inside the lane (SRAM pins included) | 8.4 ps inside the decider | 101.2 ps across levels at SS (listed), 68.8 TT, 61.7 FF (estimate); 85.6 ps at SS before the electrical ECO | 105, 023, 024 |
-| insertion delay 595 ps | 189.6 ps mean from the lane's pin (SS) | 183.9 ps mean from its pin (SS) | 558.9 ps latest register at SS (estimate) | 105, 023, 024 |
-| hold buffers under 10% of cell area | 0.81% | 1.29% | 3.10% | 105, 023, 024 |
-| idle power at most 15% of the workload's | | | 2.88% of the whole chip's standard-cell power (estimate) | 024 |
-| SLVT at most 28% of cells | 3.59% | 8.85% | 12.14% | 105, 023, 024 |
-| static IR drop, 1% in a partition and 2% in the top | passes sign-off | passes sign-off | passes sign-off, with the partitions' supply pins in pieces in their hand-off LEFs | 105, 023, 024 |
-| DRC and LVS | pass sign-off | pass sign-off | both pass sign-off; static drop 0.41%; 0 router violations | 105, 023, 024 |
+| tap spread 20 ps | | | 16.6 ps SS, 12.3 TT, 10.1 FF (estimate); 34.6 ps at SS in run 024, whose electrical ECO routed the whole trunk again | 025 |
+| core skew 100 ps, all levels | 41.3 ps inside the lane (SRAM pins included) | 8.4 ps inside the decider | 85.6 ps across levels at SS, 69.3 TT, 61.6 FF (estimate) | 105, 023, 025 |
+| insertion delay 595 ps | 189.6 ps mean from the lane's pin (SS) | 183.9 ps mean from its pin (SS) | 543.0 ps latest register at SS (estimate) | 105, 023, 025 |
+| hold buffers under 10% of cell area | 0.81% | 1.29% | 3.10% | 105, 023, 025 |
+| idle power at most 15% of the workload's | | | 2.88% of the whole chip's standard-cell power (estimate) | 025 |
+| SLVT at most 28% of cells | 3.59% | 8.85% | 12.14% | 105, 023, 025 |
+| static IR drop, 1% in a partition and 2% in the top | passes sign-off | passes sign-off | passes sign-off, with the partitions' supply pins in pieces in their hand-off LEFs | 105, 023, 025 |
+| DRC and LVS | pass sign-off | pass sign-off | LVS passes sign-off; 0 router violations, but sign-off's routing check finds 2 M6 spacing markers between trunk nets (listed); static drop passes | 105, 023, 025 |
 | one decision and one lane message per cycle | | | 1.0 actions and 1.0 messages per cycle | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
-| flat timing across levels with extracted parasitics | | | setup +4.0 ps at SS, hold +3.9 ps at FF in func and shift, 51,797 endpoints, every net annotated | 024 |
-| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,847 | 27,916 | 105, 023, 024 |
+| flat timing across levels with extracted parasitics | | | setup +11.8 ps at SS, hold +3.9 ps at FF in func and shift, 51,797 endpoints, every net annotated | 025 |
+| cells after synthesis (plan 20,000 / 22,000 / 10,000) | 29,062 | 20,847 | 27,916 | 105, 023, 025 |
 
 The cell counts are above the plan at every level, so `CANDIDATES`, which sets the decider's size, takes its lowest accepted value, 2. The specification's Cell counts section gives the reasons.
 
@@ -41,9 +41,10 @@ The project's own checks: the four-state reset simulation passes on the RTL and 
 * Icarus rejects some of the RTL's packed-array selects, so the four-state reset check runs the RTL as a word-level Yosys netlist, which treats every `if` as a multiplexer (see Checks beside the sign-off).
 * The flow's own SDC has the func mode's minimum input delay of 30 ps, which hid a shift-mode hold miss in the lane (run 101). The partitions' back end repairs hold once more after global route with a minimum of 0.
 * The tree builder does not balance a gated branch against the registers beside it, so delay buffers balance the top's trees after it (run 021). They balance at SS. A chain of small buffers shrinks more at FF than a long branch, so skew returns at FF; the scan chains now keep each clock group together (run 024), which left two word-to-word shift paths at group boundaries for the ECO to repair. Delay ahead of the partitions' taps comes off the write gates' gating check, because the arbiter's enables come from the lanes.
-* The clock tree aligns the partitions' taps on a placement estimate scaled by a factor measured in run 021 (0.86). In run 024 it over-corrected: once routed, the partitions' registers came 27 ps after the top's, and the ECO delayed the top's taps to close the gap.
-* The top's timing ECO routes every signal net again on its guides. Routing only the changed nets stopped on pins without an access point (DRT-1231) and then left shorts that the router could not clear (run 024). The electrical ECO that follows routes the trunk's nets again under their own rule, since the router held the kept trunk wires to the default spacing; that moved `u_lane3`'s tap 20 to 30 ps later, so the tap spread (34.6 ps at SS) and the core skew across levels (101.2 ps at SS) now miss, and setup fell from +19.2 to +2.8 ps.
-* `make signoff` was run in steps in run 024 (the partitions' builds as `make signoff` makes them, then the top's stages one by one, the electrical ECO before its make target existed), not as the one command from a clean checkout; its last uninterrupted run from a clean checkout is run 022, which stopped in the lane's route before the repair order changed.
+* The clock tree aligns the partitions' taps on a placement estimate scaled by a factor measured in run 021 (0.86). In runs 024 and 025 it over-corrected: once routed, the partitions' registers came 27 ps after the top's, and the ECO delayed the top's taps to close the gap.
+* The top's timing ECO routes every signal net and the trunk's nets again on their guides; routing only the changed nets stopped on pins without an access point (DRT-1231) and then left shorts that the router could not clear (run 024). After the electrical ECO of run 025, sign-off's routing check finds two M6 spacing markers between trunk nets (listed in `signoff/pending`) that the router's own check did not report. Routing those four nets again (`make top-eco-nets`) cleared them, but moved `u_lane3`'s tap 47 ps earlier and left hold at -0.1 ps at FF; that database was set aside and the cause is not yet found.
+* In the electrical ECO, the delay of a stage for evening out the taps is measured as the mean arrival step over the buffers right ahead of the taps; it read 48.0 ps in run 025, where a BUFx2 alone gives about 18 ps, so the measure takes in wire as well. It made no change there, because the taps (15.2 ps apart) could come no closer by whole stages.
+* `make signoff` has not yet run to its end as one command. The first start from a clean checkout stopped in the lane's final stage, which the job server of `make -j2` had started beside the router; the stages now run one after another. The second, from commit e6a8d52, rebuilt both partitions, their hand-off views, the top's placement and its clock tree file for file as run 025 did, and was stopped at the top's global route for time (run 025's record). `make signoff` now also runs the partitions' sign-off runs beside the top's build; that recipe has not been run.
 * The lane's own hold slack at FF is +3.9 ps, and flat timing across both levels reads +3.9 ps too; the lane keeps no margin for a flat analysis that reads worse than the block alone.
 
 ## Tools
@@ -65,6 +66,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, 
 | `make lane-place`, `make decider-place`, `make top-place` | synthesis, floorplan and placement of a level under `build/` |
 | `make lane-backend`, `make decider-backend` | a partition's clock tree, routing, GDS and final reports |
 | `make top-backend TOP_VIEWS=build/handoff` | the top's H-tree and clock tree, routing, GDS, its timing ECO and its electrical ECO |
+| `make top-eco-nets ECO_NETS='...'` | routes the named nets of the routed top again, with the final report, GDS and corner reports after it |
 | `make handoff`, `make budgets` | every level's hand-off views and the partitions' port budgets |
 | `make xreset`, `make scan-shift LEVEL=rqd_lane` | the project's own reset and scan checks |
 | `make flat-timing`, `make figures LEVEL=...`, `make figures-power`, `make figures-clock`, `make top-tap-report` | flat timing and the figures that sign-off does not measure |
