@@ -61,12 +61,17 @@ could bring them no closer, so it left them. The setup lost in run 024's electri
 Sign-off and figures
 --------------------
 
-``signoff run signoff/rqd_top.toml --record`` on the electrical round's database passed
-every check but one (stopped in its DRC for the attempt below, then run again in full,
-below): the routing check found two M6 spacing markers, between ``clk_root`` and
+``signoff run signoff/rqd_top.toml --record`` on the electrical round's database, run in
+full with the two markers below listed in ``signoff/pending``::
+
+    SIGNOFF OPEN rqd_top (not signed off): 27 passed; open: routing; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with setup +16.6 ps at SS, hold +6.4 ps at FF, DRC and LVS passing. A first run on the
+same database, stopped in its DRC for the attempt below, had given the same items. The
+routing check found two M6 spacing markers, between ``clk_root`` and
 ``decider_clk`` and between ``clk_trunk_u_lane2`` and ``u_lane_gate2.gated_clk``, all four
 trunk nets under the non-default rule. The router of the electrical round had reported no
-violation. Setup, hold, electrical, IR, LVS, macros and every clock item passed.
+violation. Setup, hold, electrical, IR, LVS, DRC, macros and every clock item passed.
 
 Routing those four nets again together (``make top-eco-nets``, the script run from a
 working copy) ended with no router violation, but ``u_lane3``'s tap came 47 ps earlier
@@ -90,3 +95,8 @@ Hold buffers take 3.10% of the top's cell area (2,028 buffers), SLVT cells 12.14
 31,950, idle power 2.88% of the chip's standard-cell power with the workload's. The scan
 shift check passes on the final netlists of all three levels, the four-state reset check
 on the synthesised netlists, and every self-test fails on its planted fault as it must.
+
+Flat timing across both levels (``make flat-timing``, each level's sign-off netlist and
+extracted parasitics, one session a corner and mode): setup +11.8 ps at SS, hold +3.9 ps at
+FF in func and shift, 51,797 endpoints, every loaded net annotated (FLAT TIMING PASS); its
+self-test failed as it must.

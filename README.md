@@ -14,7 +14,7 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 
 | target (specification) | lane | decider | top | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +16.6 ps (flow's final report) | 105, 023, 025 |
+| setup at SS, 5% OCV, 30 ps uncertainty | +11.8 ps | +26.9 ps | +16.6 ps (+2.8 ps in run 024) | 105, 023, 025 |
 | hold at FF, 8 ps uncertainty | +3.9 ps (func and shift) | +8.5 ps | +6.4 ps (func), +9.7 ps (shift); flat across levels +3.9 ps | 105, 023, 025 |
 | feed input 390 ps, action output 485 ps, ring 40% | partition budgets of 485 ps | partition budgets of 485 ps | in the SDC, checked by sign-off | 105, 023, 025 |
 | utilisation 54% lanes, 60% decider | 51.91% | 59.50% | | 105, 023 |
@@ -25,7 +25,7 @@ Every path through an SRAM rests on its typical-only Liberty view (derated 10%),
 | idle power at most 15% of the workload's | | | 2.88% of the whole chip's standard-cell power (estimate) | 025 |
 | SLVT at most 28% of cells | 3.59% | 8.85% | 12.14% | 105, 023, 025 |
 | static IR drop, 1% in a partition and 2% in the top | passes sign-off | passes sign-off | passes sign-off, with the partitions' supply pins in pieces in their hand-off LEFs | 105, 023, 025 |
-| DRC and LVS | pass sign-off | pass sign-off | LVS passes sign-off; 0 router violations, but sign-off's routing check finds 2 M6 spacing markers between trunk nets (listed); static drop passes | 105, 023, 025 |
+| DRC and LVS | pass sign-off | pass sign-off | DRC and LVS pass sign-off; 0 router violations, but sign-off's routing check finds 2 M6 spacing markers between trunk nets (listed); static drop passes | 105, 023, 025 |
 | one decision and one lane message per cycle | | | 1.0 actions and 1.0 messages per cycle | testbench `test=workload` |
 | message to action at most 15 edges | | | 14 edges | testbench `test=wake` |
 | flat timing across levels with extracted parasitics | | | setup +11.8 ps at SS, hold +3.9 ps at FF in func and shift, 51,797 endpoints, every net annotated | 025 |
