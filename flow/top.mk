@@ -215,8 +215,15 @@ top-eco-electrical:
 	$(top_after_eco)
 
 # Routing ECO for named nets (eco_nets.tcl): ECO_NETS lose their wires and are routed
-# again, for markers that sign-off finds and the router does not. Not part of top-backend:
-# the nets come from a sign-off run.
+# again with every other trunk net held, for markers that sign-off's routing check finds and
+# the router's own check does not. TOP_ECO_NETS are the nets of the markers that sign-off
+# found on run 025's final database (M6 spacing between clk_root and decider_clk, and
+# between clk_trunk_u_lane2 and u_lane_gate2.gated_clk): of each pair the branch nearer
+# its partition, so that one tap moves and not all. The flow repeats run 025 exactly up
+# to here, so the same markers stand; on any other input sign-off's routing check shows
+# what this list misses.
+TOP_ECO_NETS ?= decider_clk u_lane_gate2.gated_clk
+ECO_NETS ?= $(TOP_ECO_NETS)
 top-eco-nets: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco-nets: TOP_CORES = 8
 top-eco-nets:
@@ -226,7 +233,7 @@ top-eco-nets:
 
 # one stage after another (see the partitions' back end)
 top-backend:
-	for stage in top-cts top-route top-final top-eco top-eco-electrical; do \
+	for stage in top-cts top-route top-final top-eco top-eco-electrical top-eco-nets; do \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 

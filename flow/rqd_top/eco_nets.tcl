@@ -1,24 +1,46 @@
 # Routing ECO on the routed top: the nets named in ECO_NETS lose their wires and are routed
-# again, together, on their guides. For markers that sign-off's routing check finds and the
-# router's own check does not (run 025: two M6 spacing markers between clock nets after the
-# electrical round, whose router reported none).
+# again, together, on new guides, while every other trunk net (non-default rule) is held
+# (route_hold.tcl). For markers that sign-off's routing check finds and the router's own
+# check does not: run 025 left two M6 spacing markers between trunk nets after the
+# electrical round, whose router reported none. Routing four nets again with nothing held
+# cleared them, but the router moved seven other trunk nets as well and one partition tap
+# by 47 ps.
 
 source [file join [file dirname [info script]] eco_common.tcl]
-remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
+source [file join [file dirname [info script]] route_hold.tcl]
+utl::info FLW 992 [format "eco: nets, before: setup %.1f ps at SS, hold %.1f ps at FF" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+set targets {}
 foreach name $::env(ECO_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     utl::error FLW 990 "eco: no net $name"
   }
   utl::info FLW 991 "eco: $name routed again (rule [$net getNonDefaultRule], [$net getSigType])"
+  dict set targets $name $net
+}
+set hold {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $targets [$net getName]]} {
+    lappend hold $net
+  }
+}
+
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set held [hold_nets $hold $::env(RESULTS_DIR)/6_eco_nets_hold.def]
+global_route -start_incremental
+foreach net [dict values $targets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_nets_drc.rpt
+release_nets $held
+file delete $::env(RESULTS_DIR)/6_eco_nets_hold.def
+
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_supplies.tcl]
 check_placement -verbose
