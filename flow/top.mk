@@ -216,14 +216,7 @@ top-eco-electrical:
 
 # Routing ECO for named nets (eco_nets.tcl): ECO_NETS lose their wires and are routed
 # again with every other trunk net held, for markers that sign-off's routing check finds and
-# the router's own check does not. TOP_ECO_NETS are the nets of the markers that sign-off
-# found on run 025's final database (M6 spacing between clk_root and decider_clk, and
-# between clk_trunk_u_lane2 and u_lane_gate2.gated_clk): of each pair the branch nearer
-# its partition, so that one tap moves and not all. The flow repeats run 025 exactly up
-# to here, so the same markers stand; on any other input sign-off's routing check shows
-# what this list misses.
-TOP_ECO_NETS ?= decider_clk u_lane_gate2.gated_clk
-ECO_NETS ?= $(TOP_ECO_NETS)
+# the router's own check does not.
 top-eco-nets: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco-nets: TOP_CORES = 8
 top-eco-nets:
@@ -231,9 +224,23 @@ top-eco-nets:
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_nets ECO_NETS='$(ECO_NETS)'
 	$(top_after_eco)
 
+# The rounds of that ECO that end the top's back end, one a word (nets joined by commas),
+# from sign-off's routing check on run 026. After the electrical round sign-off found two
+# M6 spacing markers, between clk_root and decider_clk and between clk_trunk_u_lane2 and
+# u_lane_gate2.gated_clk: the first round routes of each pair the branch nearer its
+# partition, so that one tap moves and not all. The router moved net8318 into a corner-
+# spacing marker against clk_root's held M3 stub in that round, which the second round
+# mends. The flow repeats these databases exactly (fixed thread counts), so the same
+# markers stand; on any other input sign-off's routing check shows what the list misses.
+TOP_ECO_ROUNDS ?= decider_clk,u_lane_gate2.gated_clk net8318
+top-eco-rounds:
+	for nets in $(TOP_ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory top-eco-nets ECO_NETS="$$(echo $$nets | tr , ' ')" || exit 1; \
+	done
+
 # one stage after another (see the partitions' back end)
 top-backend:
-	for stage in top-cts top-route top-final top-eco top-eco-electrical top-eco-nets; do \
+	for stage in top-cts top-route top-final top-eco top-eco-electrical top-eco-rounds; do \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 
@@ -250,4 +257,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-partition-insertion top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-eco-nets top-backend top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-eco-nets top-eco-rounds top-backend top-report top-image top-clean
