@@ -200,7 +200,7 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured on the final routed databases of the lane (run 105), the decider (run 023) and the top after its ECO rounds (run 025), with the top's tap reports made on its final database and SPEF.
+The figures below were measured on the final routed databases of the lane (run 105), the decider (run 023) and the top after its ECO rounds (run 025; the clock rows on run 026, whose routing ECO changed wires only), with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
@@ -216,8 +216,8 @@ SLVT           lane                  3.59% (946 of 26,374 cells)                
 SLVT           decider               8.85% (2,011 of 22,735 cells)                PASS
 SLVT           top                   12.14% (3,880 of 31,950 cells)               PASS
 idle power     all three             2.88% of the workload's power (estimate)     PASS
-tap spread     top, SS               16.6 ps (12.3 TT, 10.1 FF; estimate)         PASS
-core skew      all levels, SS        85.6 ps (69.3 TT, 61.6 FF; estimate)         PASS
+tap spread     top, SS               17.8 ps (13.3 TT, 10.8 FF; estimate)         PASS
+core skew      all levels, SS        85.5 ps (68.8 TT, 61.6 FF; estimate)         PASS
 insertion      all levels, SS        543.0 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
@@ -237,7 +237,7 @@ whole top                 71.017 mW 2.045 mW 2.9%
 
 While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024).
 
-The top's own registers spread over 85.7 ps at SS (457.4 to 543.0 ps in the tap report), the write-gated words latest; in run 021 the core skew failed at every corner (135.0 ps at SS).
+The top's own registers spread over 85.5 ps at SS (457.5 to 543.0 ps in run 026's tap report), the write-gated words latest; in run 021 the core skew failed at every corner (135.0 ps at SS).
 
 =========================== ================================================================
 self-test                   result

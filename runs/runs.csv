@@ -52,3 +52,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025,rqd_top,GDS,-19.0,,-13.9,0,0,,
 025,rqd_top,ECO and GDS,16.6,0.0,6.4,0,0,,
 025,rqd_top,electrical ECO and GDS,16.6,0.0,6.4,0,0,4765.8,31950
+026,rqd_top,routing ECO rounds and GDS,16.6,0.0,6.3,0,0,4765.8,31950

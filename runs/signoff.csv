@@ -49,11 +49,11 @@ rqd_top,core_area_um2,63458.6
 rqd_top,die_area_um2,63458.6
 rqd_top,excepted_endpoints,736
 rqd_top,exceptions,8
-rqd_top,hold_slack_ns,0.006391
+rqd_top,hold_slack_ns,0.006301
 rqd_top,max_delays_ns,10.9697
 rqd_top,period_ns,0.969697
-rqd_top,power_mw,169.188
-rqd_top,setup_slack_ns,0.016588
+rqd_top,power_mw,169.189
+rqd_top,setup_slack_ns,0.016643
 rqd_top,synth_cells,27916
 rqd_top,timed_endpoints,25978
-rqd_top,wire_length_um,287687
+rqd_top,wire_length_um,287684
