@@ -124,4 +124,11 @@ sign-off run on eight threads (05:11 to 05:51) and the project's own checks. Res
   (checksums), so the routing ECO rounds of this run, run on a copy of run 025's database,
   start from what the committed flow makes.
 
-The project's own checks of this `make signoff` are given below once it ends (see the note that follows).
+It ended at 06:47 with exit status 0 (5 h 32 min). Its own checks on those databases:
+four-state reset PASS on the RTL and the netlists; scan shift PASS on all three final
+netlists; utilisation 51.91% (lane) and 59.50% (decider); hold buffers 0.81%, 1.29% and
+3.10%; SLVT 3.59%, 8.85% and 12.14%; tap spread 16.6 / 12.3 / 10.1 ps and core skew 85.6 /
+69.3 / 61.6 ps at SS / TT / FF, latest register 543.0 ps at SS, idle power 2.88%
+(estimates); flat timing PASS, setup +11.8 ps at SS and hold +3.9 ps at FF, 51,797
+endpoints. Every self-test failed on its planted fault as it must. These are run 025's
+figures to the tenth of a picosecond.
