@@ -3,7 +3,7 @@
 set level $::env(FIGURES_LEVEL)
 set odb $::env(FIGURES_ODB)
 
-# limits in percent
+# limits in percent; utilisation is a target to the whole percent
 set utilisation_limit [dict create rqd_lane 54.0 rqd_decider 60.0]
 set hold_limit 10.0
 set slvt_limit 28.0
@@ -91,7 +91,19 @@ if {![dict exists $utilisation_limit $level]} {
   puts [format "figure %-13s %6.2f %%  FAIL: the limit applies to the final database" utilisation $utilisation]
   incr failed
 } else {
-  verdict utilisation $utilisation [dict get $utilisation_limit $level]
+  # The target is the planned utilisation to the whole percent: a core that the cells
+  # fill less than half a percent under or over it.
+  set target [dict get $utilisation_limit $level]
+  set low [expr {$target - 0.5}]
+  set high [expr {$target + 0.5}]
+  if {$utilisation >= $low && $utilisation < $high} {
+    set result PASS
+  } else {
+    set result FAIL
+    incr failed
+  }
+  puts [format "figure %-13s %6.2f %%  target %.0f %% (%.1f to under %.1f)  %s" utilisation $utilisation \
+    $target $low $high $result]
 }
 
 # hold buffers, which only a database after hold repair can show

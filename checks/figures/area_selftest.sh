@@ -22,7 +22,8 @@ fi
 echo "area-selftest: $odb passes"
 
 status=0
-for fault in utilisation hold_buffers slvt; do
+for fault in utilisation utilisation_low hold_buffers slvt; do
+  figure=${fault%_low}
   if ! FIGURES_FAULT=${fault%_buffers} FIGURES_ODB=$odb FIGURES_OUTPUT=$out/$fault.odb \
        openroad -no_init -no_splash -exit -threads 2 "$here/plant.tcl" > "$out/plant_$fault.log" 2>&1; then
     tail -5 "$out/plant_$fault.log"
@@ -33,11 +34,11 @@ for fault in utilisation hold_buffers slvt; do
   if area "$out/$fault.odb" "$out/$fault.log"; then
     echo "area-selftest: $fault planted and the check passed"
     status=1
-  elif ! grep -q "^figure $fault .*FAIL" "$out/$fault.log"; then
+  elif ! grep -q "^figure $figure .*FAIL" "$out/$fault.log"; then
     echo "area-selftest: $fault planted but the check failed on something else"
     status=1
   else
-    echo "area-selftest: $fault failed as expected: $(grep "^figure $fault " "$out/$fault.log")"
+    echo "area-selftest: $fault failed as expected: $(grep "^figure $figure " "$out/$fault.log")"
   fi
 done
 

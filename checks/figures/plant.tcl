@@ -27,6 +27,12 @@ switch $fault {
     set height [expr {int(($cell_area + $macro_area) / 0.65 * $micron * $micron / [$core dx])}]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]]
   }
+  utilisation_low {
+    # core grown to the north until the cells fill only 50% of it
+    set core [$block getCoreArea]
+    set height [expr {int(($cell_area + $macro_area) / 0.50 * $micron * $micron / [$core dx])}]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]]
+  }
   hold {
     # cells renamed as hold buffers until they hold 12% of the area
     set renamed 0.0

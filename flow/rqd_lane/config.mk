@@ -16,8 +16,10 @@ export FAST_MACRO_LIBS = $(PLATFORM_COPY)/fakeregfile_128x64_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export DIE_AREA = 0 0 90.288 116.64
-export CORE_AREA = 0.432 1.08 89.856 115.56
+# 202 steps of 0.432 um wide: about 54% of the core is taken by cells, taps and SRAMs at
+# RTL freeze (5,314 um2 in a 9,891 um2 core), within the die-area goal of 10,200 um2
+export DIE_AREA = 0 0 87.264 116.64
+export CORE_AREA = 0.432 1.08 86.832 115.56
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -40,6 +40,14 @@ set y [expr {$track * (([$core yMax] - $height) / $track)}]
 set pair_x [list [$core xMin] \
   [expr {$site * (([$core xMin] + [$core xMax] - $pair_width) / 2 / $site)}] \
   [expr {[$core xMax] - $pair_width}]]
+# The middle pair's place is rounded down to the site grid: it must neither overlap the
+# west pair nor reach into the east pair, at whatever width the core has.
+lassign $pair_x west_x middle_x east_x
+if {$middle_x < $west_x + $pair_width || $middle_x + $pair_width > $east_x} {
+  utl::error FLW 914 [format "floorplan: SRAM pairs overlap (pairs at %.3f, %.3f and %.3f um, %.3f um wide)" \
+    [expr {double($west_x) / $unit}] [expr {double($middle_x) / $unit}] [expr {double($east_x) / $unit}] \
+    [expr {double($pair_width) / $unit}]]
+}
 foreach pair {0 1 2} x $pair_x {
   set west [dict get $srams [lindex $order [expr {2 * $pair}]]]
   set east [dict get $srams [lindex $order [expr {2 * $pair + 1}]]]
