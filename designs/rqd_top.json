@@ -73,7 +73,9 @@
       "+test=stall",
       "+test=sequences",
       "+test=burst",
-      "+test=wake"
+      "+test=wake",
+      "+test=cold +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=cold +first=both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,7 @@ The testbench then drives a pseudo-random pattern into every chain for the longe
 What these checks leave out
 ---------------------------
 
-Neither check models timing: the cell models run with zero delay, so a race between the gated and ungated clock branches is not seen. The reset simulation covers one reset of both domains together from an all-X start, not each reset alone or a reset in mid-traffic, which the top-level testbench covers. It checks control outputs only, not data. The scan simulation does not check capture, the clock gates under ``scan_en`` beyond their being open, or the order of flops in a chain.
+Neither check models timing: the cell models run with zero delay, so a race between the gated and ungated clock branches is not seen. The reset simulation covers one reset of both domains together from an all-X start, not each reset alone or a reset in mid-traffic, which the top-level testbench covers. Its run ``test=cold`` starts both domains from Verilator's random register contents (``+verilator+rand+reset+2`` with the seed in the run's plusargs) and holds each reset alone, and then both together, low for exactly 8 ns. A second run of it with ``+first=both`` and another seed puts both resets together first, so that they too are released from the random contents. Verilator has no X, so an unreset register shows there as a wrong value against the reference model. The reset simulation checks control outputs only, not data. The scan simulation does not check capture, the clock gates under ``scan_en`` beyond their being open, or the order of flops in a chain.
 
 Results
 -------

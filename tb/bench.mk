@@ -15,11 +15,13 @@ BENCH_FILES := model/rqd_model_pkg.sv tb/rqd_tb.sv
 
 # one run per entry, plusargs joined by commas as the sign-off tool names them
 BENCH_RUNS := test=workload test=idle test=random,seed=1 test=random,seed=2 test=resets \
-	test=transfer test=stall test=sequences test=burst test=wake
+	test=transfer test=stall test=sequences test=burst test=wake \
+	test=cold,seed=5,verilator+rand+reset+2,verilator+seed+5 \
+	test=cold,first=both,seed=3,verilator+rand+reset+2,verilator+seed+3
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 		--top-module rqd_tb -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_BUILD)/build.log; exit 1)
 

@@ -52,6 +52,7 @@ module rqd_tb;
 
   // run settings
   string test_name = "workload";
+  string first_reset = "alone";
   int seed = 1;
   real period_ns = 0.9697;
   int errors = 0;
@@ -99,11 +100,16 @@ module rqd_tb;
   int core_e0 = 0;
   bit core_reset_held = 1;
 
+  // A domain that starts from random contents is not known until its first reset.
+  bit core_known = 1;
+  bit ring_known = 1;
+
   always @(posedge clk) begin
     core_edge = core_edge + 1;
     if (!rst_n) begin
       core_up = 0;
-    end else if (!core_up) begin
+      core_known = 1;
+    end else if (!core_up && core_known) begin
       core_up = 1;
       core_e0 = core_edge;
       core_reset_held = 0;
@@ -121,10 +127,11 @@ module rqd_tb;
   always @(posedge ring_clk) begin
     ring_edge = ring_edge + 1;
     if (!ring_rst_n) begin
-      if (ring_up)
+      if (ring_up || !ring_known)
         ring_resets++;
       ring_up = 0;
-    end else if (!ring_up) begin
+      ring_known = 1;
+    end else if (!ring_up && ring_known) begin
       ring_up = 1;
       ring_e0 = ring_edge;
     end
@@ -1861,6 +1868,23 @@ module rqd_tb;
       fail("the status read sampled at ring E0+5 was not answered");
   endtask
 
+  // both resets together, each domain's first access after them
+  task automatic both_resets();
+    int resets_before = ring_resets;
+    bit side_done = 0;
+    pulse_core_reset();
+    pulse_ring_reset();
+    fork
+      begin
+        first_access_after_ring_reset(resets_before);
+        side_done = 1;
+      end
+    join_none
+    first_accesses_after_core_reset(0);
+    while (!side_done)
+      tick();
+  endtask
+
   task automatic test_resets();
     bit side_done;
     int resets_before;
@@ -1913,19 +1937,7 @@ module rqd_tb;
     // both together
     traffic = TRAFFIC_RANDOM;
     run(200);
-    resets_before = ring_resets;
-    pulse_core_reset();
-    pulse_ring_reset();
-    side_done = 0;
-    fork
-      begin
-        first_access_after_ring_reset(resets_before);
-        side_done = 1;
-      end
-    join_none
-    first_accesses_after_core_reset(0);
-    while (!side_done)
-      tick();
+    both_resets();
     final_check("after both resets");
     configure(standard_tables());
     traffic = TRAFFIC_RANDOM;
@@ -1982,6 +1994,123 @@ module rqd_tb;
     final_check("after resets across transfers");
   endtask
 
+  // ring_rst_n alone while the core runs. The decider first spends every
+  // credit with updates still waiting, so that one grant at the first core
+  // edge after ring_rst_n rises shows as exactly one action. Our own add
+  // captured at that edge must open its quote.
+  task automatic ring_reset_under_core_access();
+    int lane = rng.below(LANES);
+    int key = -1;
+    int handle;
+    int seen;
+    int resets_before;
+    real release_ns;
+
+    // spend the decider's credits
+    credit_mode = CREDIT_NONE;
+    for (int other = 0; other < LANES; other++)
+      for (int quote = 0; quote < 5; quote++)
+        script_quote(other, quote, rng.below(8), 1, rng.between(200, 2000));
+    wait_scripts();
+    run(100);
+    if (outstanding() != 0)
+      fail($sformatf("bench: %0d action credits left before the ring reset", outstanding()));
+    for (int candidate = 5; candidate < QUOTES && key < 0; candidate++)
+      if (!model.lanes[lane].quote_valid[candidate])
+        key = candidate;
+    handle = free_handle(lane);
+    if (key < 0 || handle < 0)
+      fail($sformatf("bench: lane %0d has no free quote for the access after the ring reset", lane));
+
+    // message and grant at the first core edge after release
+    seen = actions;
+    resets_before = ring_resets;
+    release_ns = $realtime + RESET_NS;
+    pulse_ring_reset();
+    while ($realtime + 1.5 * period_ns < release_ns)
+      tick();
+    send(0, make_message(TYPE_ADD, lane, key / 2, key % 2, rng.below(LEVELS), handle, rng.between(200, 2000), 1));
+    forced_grants = 1;
+    tick();
+    if ($realtime + period_ns / 2.0 < release_ns || $realtime - period_ns / 2.0 > release_ns)
+      fail("bench: access after the ring reset not placed at the first core edge after it");
+
+    first_access_after_ring_reset(resets_before);
+    run(40);
+    if (actions - seen != 1)
+      fail($sformatf("%0d actions on the grant at the first core edge after ring_rst_n rose, expected 1", actions - seen));
+    credit_mode = CREDIT_FULL;
+    run(60);
+    drain();
+    if (!model.lanes[lane].quote_valid[key] || !model.has_action[lane * QUOTES + key])
+      fail($sformatf("own add on lane %0d key %0d at the first core edge after ring_rst_n rose gave no action", lane, key));
+  endtask
+
+  // ring_rst_n alone, then rst_n alone 0 to 3 cycles after ring_rst_n has risen
+  task automatic resets_alone();
+    int resets_before = ring_resets;
+    bit ring_done = 0;
+    pulse_ring_reset();
+    fork
+      begin
+        first_access_after_ring_reset(resets_before);
+        ring_done = 1;
+      end
+    join_none
+    while (!ring_rst_n)
+      tick();
+    run(rng.below(4));
+    traffic = TRAFFIC_RANDOM;
+    traffic_percent = 60;
+    pulse_core_reset();
+    first_accesses_after_core_reset(0);
+    while (!ring_done)
+      tick();
+  endtask
+
+  // Both domains start from random register contents. By default each
+  // reset comes alone first, rst_n as soon as ring_rst_n has risen, so
+  // that the core still holds its random contents. Both together follow
+  // in mid-traffic. With +first=both the order is reversed, so that both
+  // resets meet the random contents. Then ring_rst_n comes alone again
+  // with the core running. Every reset is held low for exactly its
+  // minimum length.
+  task automatic test_cold();
+    core_known = 0;
+    ring_known = 0;
+    rst_n = 1;
+    ring_rst_n = 1;
+    run(rng.between(1, 8));
+
+    if (first_reset == "both") begin
+      traffic = TRAFFIC_RANDOM;
+      traffic_percent = 60;
+      run(rng.below(4));
+      both_resets();
+      final_check("after both resets from a random start");
+
+      configure(standard_tables());
+      traffic = TRAFFIC_RANDOM;
+      run(200);
+      resets_alone();
+      final_check("after each reset alone");
+    end else begin
+      resets_alone();
+      final_check("after each reset alone from a random start");
+
+      configure(standard_tables());
+      traffic = TRAFFIC_RANDOM;
+      run(200);
+      both_resets();
+      final_check("after both resets");
+    end
+
+    // ring_rst_n alone again
+    configure(standard_tables());
+    ring_reset_under_core_access();
+    final_check("after ring_rst_n alone");
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -2001,6 +2130,22 @@ module rqd_tb;
     model = new();
     $display("run %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
+    // A caller may put its own +verilator+seed ahead of the run's. The
+    // simulator takes the last one and $value$plusargs the first, so the
+    // run gives the same number as +seed and the bench looks for that one.
+    if (test_name == "cold") begin
+      int start_mode = 0;
+      if (!$value$plusargs("verilator+rand+reset+%d", start_mode) || !$test$plusargs($sformatf("verilator+seed+%0d", seed)))
+        fail($sformatf("bench: test=cold needs +verilator+rand+reset+2 and +verilator+seed+%0d", seed));
+      else
+        $display("random start: +verilator+rand+reset+%0d +verilator+seed+%0d", start_mode, seed);
+      void'($value$plusargs("first=%s", first_reset));
+      if (first_reset == "both")
+        $display("both resets first");
+      else if (first_reset != "alone")
+        fail({"bench: +first takes alone or both, not ", first_reset});
+    end
+
     fork
       begin
         #(limit_us * 1000.0);
@@ -2009,7 +2154,8 @@ module rqd_tb;
       end
     join_none
 
-    power_on();
+    if (test_name != "cold")
+      power_on();
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
@@ -2020,6 +2166,7 @@ module rqd_tb;
       "wake": test_wake();
       "resets": test_resets();
       "transfer": test_transfer();
+      "cold": test_cold();
       default: fail({"no run named ", test_name});
     endcase
 

@@ -61,7 +61,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, 
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its ten runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | model-checks the lane's message rules and pipeline (outside CI) |
 | `make lane-place`, `make decider-place`, `make top-place` | synthesis, floorplan and placement of a level under `build/` |
 | `make lane-backend`, `make decider-backend` | a partition's clock tree, routing, GDS and final reports |
