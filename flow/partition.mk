@@ -63,19 +63,25 @@ $(1)-place: $(1)-synth
 # CI: a clean build through global placement, then the floorplan and constraint checks. The
 # constraints are checked in both sign-off modes. The flow's own mode leaves the scan
 # enable's paths out, so the SE pins are unconstrained there by design.
-ci-$(1)-place: partition-platform
+ci-$(1)-place: ci-$(1)-check-func ci-$(1)-check-shift
+
+ci-$(1)-gp: partition-platform
 	rm -rf $(BUILD)/$(2)/*/asap7/$(2)/ci
 	$$(call partition_orfs,$(2),ci,synth,$(PARTITION_DONT_USE_SYNTH))
 	$$(call partition_orfs,$(2),ci,3_3_place_gp)
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$$$mode $$(call partition_orfs,$(2),ci,run RUN_SCRIPT=$(RQD_ROOT)/flow/common/check_place.tcl \
-	    RUN_LOG_NAME_STEM=3_8_check_$$$$mode CHECK_ODB=3_3_place_gp.odb) || exit 1; \
-	done
+
+# Each mode reads the placed database in a session of its own and writes only its log,
+# so the two can run side by side.
+ci-$(1)-check-func: CHECK_MODE := func
+ci-$(1)-check-shift: CHECK_MODE := shift
+ci-$(1)-check-func ci-$(1)-check-shift: ci-$(1)-gp
+	SIGNOFF_MODE=$$(CHECK_MODE) $$(call partition_orfs,$(2),ci,run RUN_SCRIPT=$(RQD_ROOT)/flow/common/check_place.tcl \
+	  RUN_LOG_NAME_STEM=3_8_check_$$(CHECK_MODE) CHECK_ODB=3_3_place_gp.odb)
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(2)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place ci-$(1)-place $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place ci-$(1)-place ci-$(1)-gp ci-$(1)-check-func ci-$(1)-check-shift $(1)-clean
 endef
 
 $(eval $(call partition_targets,lane,rqd_lane))
