@@ -9,32 +9,32 @@ First round
 ==== ================================================================ ========== ================================================================ ===============================================
 id   failing case                                                     severity   fix                                                              covered by
 ==== ================================================================ ========== ================================================================ ===============================================
-R1   With a registered ready in the top and again in the lane, a       high       Every handshake between levels uses credits, with buffers of at  ``test=stall``
-     busy lane sends three updates after the decider runs out of                  least the round trip (four entries).
+R1   With a registered ready in the top and again in the lane, a      high       Every handshake between levels uses credits, with buffers of at  ``test=stall``
+     busy lane sends three updates after the decider runs out of                 least the round trip (four entries).
      credits, into two skid entries, and one is lost.
-R2   An add one cycle after our join was stamped with the old epoch,   high       The record and the aggregate are read and written together, and  ``test=sequences``; Murphi pipeline model
-     so its later cancel was counted as ahead of us.                              epochs are 12 bits per (slot, side) in registers.
-R3   A coalesced update sent cycles after its flag had no source for   high       The quote state of each (slot, side) is held in registers beside ``test=sequences`` (delayed send)
-     our level, queue ahead and size, since the SRAM read port is                 the ladder.
+R2   An add one cycle after our join was stamped with the old epoch,  high       The record and the aggregate are read and written together, and  ``test=sequences``; Murphi pipeline model
+     so its later cancel was counted as ahead of us.                             epochs are 12 bits per (slot, side) in registers.
+R3   A coalesced update sent cycles after its flag had no source for  high       The quote state of each (slot, side) is held in registers beside ``test=sequences`` (delayed send)
+     our level, queue ahead and size, since the SRAM read port is                the ladder.
      busy every cycle.
-R4   A gate enable registered beside the gate opened one edge late,    high       Enables are built from next state, registered at the common      ``test=wake``
-     so the first message after a quiet spell was lost or late.                   leaf latency and held four cycles after their last cause.
-R5   A crossbar slice that wrote one channel a cycle lost a message     high       Each slice writes all of a cycle's messages for its lane into a  ``test=burst``
-     on every two-channel collision.                                              16-entry FIFO in rotating channel order, with a counted drop.
-R6   When our quote was filled or deleted, the update carried size 0   medium     A (slot, side) without a quote sends nothing, and updates and    ``test=sequences`` (reprice sequence)
-     and the decider sent a cancel that could hit the new order.                  actions carry the quote epoch.
-R7   A clear counter that runs during reset stays X from an unknown    medium     The counter is reset to zero and runs from the release of reset; ``test=resets``; four-state reset simulation
-     start, so the first access after reset read X.                               the lane is not ready until the clear ends.
-R8   A fixed initial credit count was wrong after a reset of the core  medium     The decider leaves reset with no credits, order entry grants its ``test=resets``
-     alone with actions outstanding.                                              free slots, and a grant beyond 16 saturates and sets a flag.
-R9   A lane of 80 x 110 um at 54% could not hold its registers.        medium     Outlines are sized from the first synthesis, the ladder holds    lane placement (runs/)
-                                                                                  compressed totals, and utilisation is measured on the final
-                                                                                  database.
-R10  The 516 feed signals could not run along a 12 um west channel.    medium     Feed pins are spread along the west edge on M6, routed over the  top placement (runs/)
-                                                                                  west lanes, and registered in the centre column.
-R11  The locked cell counts are twice the estimates, so a level may    none       Not taken. Counts are estimates and the locked value is a        cell counts (runs/)
-     synthesise to three times its estimate unnoticed.                            ceiling. The planned size is held by the measured counts
-                                                                                  against about 112,000 in total.
+R4   A gate enable registered beside the gate opened one edge late,   high       Enables are built from next state, registered at the common leaf ``test=wake``
+     so the first message after a quiet spell was lost or late.                  latency and held four cycles after their last cause.
+R5   A crossbar slice that wrote one channel a cycle lost a message   high       Each slice writes all of a cycle's messages for its lane into a  ``test=burst``
+     on every two-channel collision.                                             16-entry FIFO in rotating channel order, with a counted drop.
+R6   When our quote was filled or deleted, the update carried size 0  medium     A (slot, side) without a quote sends nothing, and updates and    ``test=sequences`` (reprice sequence)
+     and the decider sent a cancel that could hit the new order.                 actions carry the quote epoch.
+R7   A clear counter that runs during reset stays X from an unknown   medium     The counter is reset to zero and runs from the release of reset; ``test=resets``, ``test=cold``;
+     start, so the first access after reset read X.                              the lane is not ready until the clear ends.                      four-state reset simulation
+R8   A fixed initial credit count was wrong after a reset of the core medium     The decider leaves reset with no credits, order entry grants its ``test=resets``
+     alone with actions outstanding.                                             free slots, and a grant beyond 16 saturates and sets a flag.
+R9   A lane of 80 x 110 um at 54% could not hold its registers.       medium     Outlines are sized from the first synthesis, the ladder holds    lane placement (runs/)
+                                                                                 compressed totals, and utilisation is measured on the final
+                                                                                 database.
+R10  The 516 feed signals could not run along a 12 um west channel.   medium     Feed pins are spread along the west edge on M6, routed over the  top placement (runs/)
+                                                                                 west lanes, and registered in the centre column.
+R11  The locked cell counts are twice the estimates, so a level may   none       Not taken. Counts are estimates and the locked value is a        cell counts (runs/)
+     synthesise to three times its estimate unnoticed.                           ceiling. The planned size is held by the measured counts against
+                                                                                 about 112,000 in total.
 ==== ================================================================ ========== ================================================================ ===============================================
 
 Second round
@@ -43,18 +43,39 @@ Second round
 ==== ================================================================ ========== ================================================================ ===============================================
 id   failing case                                                     severity   fix                                                              covered by
 ==== ================================================================ ========== ================================================================ ===============================================
-S1   Update credits returned to a lane whose clock gate had closed     high       A lane is busy while any update credit is outstanding, and the   ``test=stall``
+S1   Update credits returned to a lane whose clock gate had closed    high       A lane is busy while any update credit is outstanding, and the   ``test=stall``
      after a long action-credit stall were lost, and the lane never              top gate stays open while a decider credit is outstanding.
      sent again.
-S2   Fixed price slots gave wrong candidates and edges once the        high       A ladder origin per (slot, side), set by an origin message and   ``test=sequences`` (origin change)
-     market moved, since nothing said where the ladder started.                   carried in every update; the decider ranks levels from it.
-S3   Action credits granted while the core left reset were lost for    high       The first counted grant is the one sampled at E0+3, and order    ``test=resets``
-     good, and a mid-traffic reset left order entry's count wrong.                entry cancels its grants at every reset.
-S4   After one dropped feed message a lane kept deciding from a wrong  high       A drop resets the lane, raises ``feed_resync`` and refuses its   ``test=burst``
-     book, and only a full reset repaired it.                                     messages until the book builder sends a sync message.
-S5   Two legal orders could overflow a 20-bit level total, with no     medium     The book builder keeps level totals below 2^20, and an add that  ``test=sequences`` (overflow)
-     defined result.                                                              would overflow is rejected and counted.
-S6   Port delays had no stated clock reference, and the action output  medium     Port delays count from the mean clock arrival at our registers,  sign-off timing (port budgets)
-     missed if they were counted from the ``clk`` port.                           and integration clocks the book builder and order entry to the
-                                                                                  latency that the hand-off reports.
+S2   Fixed price slots gave wrong candidates and edges once the       high       A ladder origin per (slot, side), set by an origin message and   ``test=sequences`` (origin change)
+     market moved, since nothing said where the ladder started.                  carried in every update; the decider ranks levels from it.
+S3   Action credits granted while the core left reset were lost for   high       The first counted grant is the one sampled at E0+3, and order    ``test=resets``
+     good, and a mid-traffic reset left order entry's count wrong.               entry cancels its grants at every reset.
+S4   After one dropped feed message a lane kept deciding from a wrong high       A drop resets the lane, raises ``feed_resync`` and refuses its   ``test=burst``
+     book, and only a full reset repaired it.                                    messages until the book builder sends a sync message.
+S5   Two legal orders could overflow a 20-bit level total, with no    medium     The book builder keeps level totals below 2^20, and an add that  ``test=sequences`` (overflow)
+     defined result.                                                             would overflow is rejected and counted.
+S6   Port delays had no stated clock reference, and the action output medium     Port delays count from the mean clock arrival at our registers,  sign-off timing (port budgets)
+     missed if they were counted from the ``clk`` port.                          and integration clocks the book builder and order entry to the
+                                                                                 latency that the hand-off reports.
+==== ================================================================ ========== ================================================================ ===============================================
+
+Outline change
+--------------
+
+The outlines were cut to the planned utilisation after RTL freeze (the lane 202 steps of 0.432 um wide, the decider 394 rows tall, the top 245.16 um square). The change was read against the floorplan scripts case by case before any run.
+
+==== ================================================================ ========== ================================================================ ===============================================
+id   failing case                                                     severity   fix                                                              covered by
+==== ================================================================ ========== ================================================================ ===============================================
+O1   At 201 steps (86.832 um) the SRAM channels round down to 221     high       The lane is 202 steps wide, with channels of 223 sites (12.042   lane floorplan (run 106)
+     sites, and the middle pair lands 34 nm into record1 with no                 um) and pairs 20 and 94 nm apart. The floorplan script stops
+     legal site between them.                                                    (FLW-0914) when a pair would overlap its neighbour.
+O2   A square side off the row grid (245.184 um) left the top's       high       The side is 245.16 um (908 rows). ``track_row`` takes the        top floorplan (run 028)
+     ``track_row`` no legal row for the south lanes, and it returned             nearest legal row up or down from the height asked for and stops
+     0.0 unchecked. A flipped lane at y = 0 puts its M4 pins 36 nm               with an error when there is none, so the south lanes stand at
+     past a multiple of 48 nm, between the top's tracks (about 157               1.08 um.
+     pins a south lane, where run 014 lost access on three).
+O3   Each SRAM has 210 signal pins on its side edge, so a pair puts   medium     The channels lose 1.03 um against run 105's (13.068 um). Pin     lane global route (run 106)
+     420 into one channel, which narrows with the lane.                          access and congestion are read at placement and global route
+                                                                                 before detailed routing.
 ==== ================================================================ ========== ================================================================ ===============================================

@@ -19,15 +19,11 @@ endif
 # The platform sets DONT_USE_CELLS itself, so our list goes on the command line. DFFHQx4
 # has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 # -j1: see partition_orfs
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
-	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET) \
-	TRUNK_CORRELATION=$(TRUNK_CORRELATION)
-
-# Extracted over estimated clock arrival at a lane's tap, run 021 (post_cts.tcl, step 3)
-TRUNK_CORRELATION := 0.86
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' CLOCK_INSERTION_TARGET=$(CLOCK_INSERTION_TARGET)
 
 # $(1) partition
 define top_partition_views
@@ -224,23 +220,9 @@ top-eco-nets:
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_nets.tcl RUN_LOG_NAME_STEM=6_0_eco_nets ECO_NETS='$(ECO_NETS)'
 	$(top_after_eco)
 
-# The rounds of that ECO that end the top's back end, one a word (nets joined by commas),
-# from sign-off's routing check on run 026. After the electrical round sign-off found two
-# M6 spacing markers, between clk_root and decider_clk and between clk_trunk_u_lane2 and
-# u_lane_gate2.gated_clk: the first round routes of each pair the branch nearer its
-# partition, so that one tap moves and not all. The router moved net8318 into a corner-
-# spacing marker against clk_root's held M3 stub in that round, which the second round
-# mends. The flow repeats these databases exactly (fixed thread counts), so the same
-# markers stand; on any other input sign-off's routing check shows what the list misses.
-TOP_ECO_ROUNDS ?= decider_clk,u_lane_gate2.gated_clk net8318
-top-eco-rounds:
-	for nets in $(TOP_ECO_ROUNDS); do \
-	  $(MAKE) --no-print-directory top-eco-nets ECO_NETS="$$(echo $$nets | tr , ' ')" || exit 1; \
-	done
-
 # one stage after another (see the partitions' back end)
 top-backend:
-	for stage in top-cts top-route top-final top-eco top-eco-electrical top-eco-rounds; do \
+	for stage in top-cts top-route top-final top-eco top-eco-electrical; do \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 
@@ -257,4 +239,4 @@ top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 
 .PHONY: top-views top-synth top-floorplan top-place top-clock-views top-cts top-partition-insertion top-tap-report top-tap-selftest \
-	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-eco-nets top-eco-rounds top-backend top-report top-image top-clean
+	top-grt top-grt-check top-htree-image top-route top-final top-eco top-eco-electrical top-eco-nets top-backend top-report top-image top-clean

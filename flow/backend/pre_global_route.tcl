@@ -27,8 +27,10 @@ set_input_delay -min 0 -clock clk -reference_pin [get_pins $reference] $inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_input_delay -min 30 -clock clk -reference_pin [get_pins $reference] $inputs
 
-# Slew and capacitance after both passes
-repair_design -verbose
+# Slew and capacitance after both passes. The global route's estimate read up to 12% under
+# extraction on the lane's long fanout nets (34 pins over 320 ps at SS in run 106), so the
+# repair aims 20% under the limit.
+repair_design -slew_margin 20 -verbose
 
 detailed_placement
 check_placement -verbose

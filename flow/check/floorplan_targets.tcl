@@ -67,18 +67,20 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / $core_area}]
 set target $utilisation_target($level)
+# The target holds to the whole percent on the final database. Repair, the clock tree and
+# hold buffers add cells after placement (1.5% of the lane's core from detailed placement
+# to the final database in run 106), so a placed database may read up to 3% under it, never over.
 if {$target > 0} {
+  set high [expr {$target + 0.5}]
   if {$stage eq "final"} {
-    set low [expr {$target - 2.0}]
-    set high [expr {$target + 2.0}]
+    set low [expr {$target - 0.5}]
   } else {
-    set low [expr {$target - 12.0}]
-    set high $target
+    set low [expr {$target - 3.0}]
   }
-  if {$utilisation < $low || $utilisation > $high} {
-    fail [format "utilisation %.1f%% outside %.1f to %.1f%% at stage %s" $utilisation $low $high $stage]
+  if {$utilisation < $low || $utilisation >= $high} {
+    fail [format "utilisation %.2f%% outside %.1f to under %.1f%% at stage %s" $utilisation $low $high $stage]
   } else {
-    pass [format "utilisation %.1f%% (target %.1f%%, stage %s)" $utilisation $target $stage]
+    pass [format "utilisation %.2f%% (target %.0f%%, stage %s)" $utilisation $target $stage]
   }
 }
 

@@ -37,9 +37,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/rqd_lane/rqd_lan
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/rqd_lane/rqd_lane_fast.lib $(PARTITION_VIEWS)/rqd_decider/rqd_decider_fast.lib
 
 # floorplan
-# Two lanes, the decider and two channels just under 12 um side by side, on the row grid
-export DIE_AREA = 0 0 251.91 251.91
-export CORE_AREA = 0 0 251.91 251.91
+# Two lanes, the decider and two channels of 11.556 um side by side, on the row grid
+export DIE_AREA = 0 0 245.16 245.16
+export CORE_AREA = 0 0 245.16 245.16
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

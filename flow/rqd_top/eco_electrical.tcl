@@ -68,7 +68,9 @@ utl::info FLW 971 [format "eco: electrical, %d drivers swapped; setup %.1f ps at
 # buffers right ahead of the tap buffers: each tap gets the whole number of stages, taken
 # out of its row of delay buffers or added to it, that brings the taps closest together,
 # with the fewest stages added (each added stage comes off the write gates' check when it
-# is a lane's). A stage's delay is the mean of the buffers now ahead of the taps.
+# is a lane's). A stage is one delay buffer with its wire to the next cell, measured from
+# the input of the buffer right ahead of each tap to the tap buffer's input and averaged
+# over the taps. Run 025 took the tap buffer and its wire into the stage (48 ps).
 source [file join [file dirname [info script]] clock_balance.tcl]
 proc refresh_parasitics {} {
   estimate_parasitics -placement
@@ -86,7 +88,7 @@ dict for {name arrival} $arrivals {
   set chain [delay_chain $tap A]
   dict set removable $name [llength $chain]
   if {[llength $chain]} {
-    lappend stages [expr {$arrival - [clock_arrival "[[lindex $chain 0] getName]/A" slow]}]
+    lappend stages [expr {[clock_arrival "[$tap getName]/A" slow] - [clock_arrival "[[lindex $chain 0] getName]/A" slow]}]
   }
 }
 set stage [expr {[llength $stages] ? [::tcl::mathop::+ {*}$stages] / [llength $stages] : 18.0}]
@@ -178,10 +180,10 @@ foreach inst [$block getInsts] {
 }
 set touched [dict merge $touched [moved_pin_nets $pin_nets]]
 
-# A kept trunk wire (non-default rule, twice the spacing on M6 and M7) is held to the
-# default spacing only by the router, so the trunk's nets whose pins' box comes within
-# 5 um of a net routed again here are routed again too, under their own rule (sign-off found
-# 66 spacing markers between kept trunk wires and new signal wires in run 024).
+# The router reads a kept trunk wire at the layer's own width (htree.tcl), so the trunk's
+# nets whose pins' box comes within 5 um of a net routed again here are routed again too,
+# under their own rule (sign-off found 66 spacing markers between kept trunk wires and new
+# signal wires in run 024).
 proc merge_box {box shape} {
   set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   if {$box eq ""} {

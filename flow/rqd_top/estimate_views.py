@@ -13,7 +13,7 @@ import pathlib
 # starts at a height (um from the south edge) and runs north, one pin every four M4 tracks.
 PLANS = {
     "rqd_lane": {
-        "size": (90.288, 116.64),
+        "size": (87.264, 116.64),
         "rows": [
             ("east", 3.0, ["upd_data", "upd_valid", "upd_credit"]),
             ("east", 24.2, ["busy", "ready", "unexpected"]),
@@ -23,7 +23,7 @@ PLANS = {
         ],
     },
     "rqd_decider": {
-        "size": (60.048, 114.48),
+        "size": (47.52, 106.38),
         "rows": [
             ("west", 46.24, ["upd_valid", "upd_data", "upd_credit"]),
             ("west", 42.24, ["clk"]),

@@ -21,30 +21,37 @@ lassign [master_size rqd_lane] lane_width lane_height
 lassign [master_size rqd_decider] decider_width decider_height
 
 # A partition's pins lie on the M4 tracks of its own grid (every 48 nm from 12 nm). A
-# partition goes on a row at or below the given height where its pins also meet the
-# top's M4 tracks, upright or flipped. Off the tracks, the router found no access to some
-# of them (DRT-0073).
-proc track_row {value height flipped} {
-  set row [expr {int(floor($value / 0.27 + 1e-6))}]
+# partition goes on the nearest row, up or down from the given height, where its pins also
+# meet the top's M4 tracks, upright or flipped. Off the tracks, the router found no access
+# to some of them (DRT-0073).
+proc track_row {value height flipped direction} {
+  set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+  set step [expr {$direction eq "up" ? 1 : -1}]
+  set row [expr {$step > 0 ? int(ceil($value / 0.27 - 1e-6)) : int(floor($value / 0.27 + 1e-6))}]
+  if {$row < 0} {
+    set row 0
+  }
   set height_nm [expr {round($height * 1000)}]
-  while {$row > 0} {
+  while {$row >= 0 && $row * 0.27 + $height <= $die_height + 1e-6} {
     set y_nm [expr {$row * 270}]
     set pin_nm [expr {$flipped ? $y_nm + $height_nm - 12 : $y_nm + 12}]
     if {$pin_nm % 48 == 12} {
       return [expr {$row * 0.27}]
     }
-    incr row -1
+    incr row $step
   }
-  return 0.0
+  error [format "no row %s from %.3f um puts the pins of a %.3f um partition on the M4 tracks" \
+    $direction $value $height]
 }
 
-# Lanes sit flush with the west and east edges. The rows left between the north and south
-# lanes must stay within one channel, so the lanes move in from the north and south edges.
-set lane_margin [track_row [expr {($die_height - 2 * $lane_height - $channel_limit) / 2 + $row_height}] $lane_height 1]
+# Lanes sit flush with the west and east edges. The south lanes take the first legal row
+# that leaves at most one channel between the north and south lanes, and the north lanes
+# keep the same margin from the north edge.
+set lane_margin [track_row [expr {($die_height - 2 * $lane_height - $channel_limit) / 2}] $lane_height 1 up]
 set east_x [snap_down [expr {$die_width - $lane_width}] $site_width]
-set north_y [track_row [expr {$die_height - $lane_height - $lane_margin}] $lane_height 0]
+set north_y [track_row [expr {$die_height - $lane_height - $lane_margin}] $lane_height 0 down]
 set decider_x [snap_down [expr {($die_width - $decider_width) / 2}] $site_width]
-set decider_y [track_row [expr {($die_height - $decider_height) / 2 + 4 * $row_height}] $decider_height 0]
+set decider_y [track_row [expr {($die_height - $decider_height) / 2 + 4 * $row_height}] $decider_height 0 down]
 
 place_macro -macro_name u_lane0 -location [list 0 $north_y] -orientation R0 -exact
 place_macro -macro_name u_lane1 -location [list $east_x $north_y] -orientation MY -exact
@@ -146,7 +153,7 @@ proc place_edge {names edge layer low high} {
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
     incr index
   }
 }

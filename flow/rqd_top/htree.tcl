@@ -245,11 +245,15 @@ foreach name [dict keys $partitions] {
 }
 
 # Trunk nets route on M6 and M7 at five times the width (160 nm, the first wide width in
-# the layers' width table) and twice the spacing. The kit forbids widths of an even
-# multiple of the minimum on M6 and M7 (M6.W.3, M7.W.3), which double width broke. The
-# layer range holds for every clock net that drives no register, so only the leaf nets of
-# the trees below the taps use the lower layers.
-create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *2}
+# the layers' width table). The kit forbids widths of an even multiple of the minimum on
+# M6 and M7 (M6.W.3, M7.W.3), which double width broke. The layer range holds for every
+# clock net that drives no register, so only the leaf nets of the trees below the taps use
+# the lower layers.
+# The spacing is 160 nm too, where the table asks 72 nm beside a wide wire. The detailed
+# router reads a trunk wire that is already routed at the layer's own width of 32 nm, so
+# in an ECO round a kept trunk wire looks 64 nm narrower on each side than it is. At twice
+# the spacing, run 025's electrical round left two pairs of trunk wires 32 nm apart.
+create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *5}
 foreach name $trunk_nets {
   set net [$block findNet $name]
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]

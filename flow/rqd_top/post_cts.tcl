@@ -87,10 +87,7 @@ foreach {tap net} $trees {
 # lanes, so a delay there comes off their gating check, which the repair below restores.
 # A partition's registers come at its tap plus its own tree: measured on its routed
 # database where there is one (TAP_INSERTION, make top-partition-insertion), else the
-# common target derated by 5% like the arrivals here. The placement estimate of the taps
-# is scaled by TRUNK_CORRELATION: in run 021 it put a lane's tap at 269.8 ps at SS where
-# extraction of the routed trunk gave 232.7 ps (0.86), about a third of it on the port's
-# net to the root buffer, while the top's own trees read within 2% of extraction.
+# common target derated by 5% like the arrivals here.
 set tap_pins {}
 set partition_taps {}
 set own_trees {}
@@ -109,10 +106,35 @@ foreach inst [$block getInsts] {
   }
 }
 set own_tree [expr {[::tcl::mathop::+ {*}$own_trees] / [llength $own_trees]}]
-utl::info FLW 978 [format "clock: partitions' own trees %.1f ps (mean), taps scaled by %.2f" $own_tree $::env(TRUNK_CORRELATION)]
-proc partition_estimate {tap_pins own_tree} {
-  return [expr {$::env(TRUNK_CORRELATION) * [mean_arrival $tap_pins slow] + $own_tree}]
+
+# The path from the root to each partition tap is trunk: M6 across and M7 up and down, at
+# the trunk rule's width. Estimated with the M5 wire of the trees below the taps, it read
+# 8% late against extraction of the routed trunk (346 against 320 ps in run 025), so the
+# taps are estimated with those two layers' wire, its resistance divided by the rule's
+# width over the layer's own.
+proc trunk_wire_rc {} {
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  foreach scene [sta::scenes] {
+    set values {}
+    foreach name {M6 M7} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      set widening [expr {double([[$rule getLayerRule $layer] getWidth]) / [$layer getWidth]}]
+      lappend values [expr {[est::layer_resistance $layer $scene] / $widening}] [est::layer_capacitance $layer $scene]
+    }
+    est::set_h_wire_clk_rc_cmd $scene [lindex $values 0] [lindex $values 1]
+    est::set_v_wire_clk_rc_cmd $scene [lindex $values 2] [lindex $values 3]
+  }
 }
+proc partition_estimate {tap_pins own_tree} {
+  trunk_wire_rc
+  estimate_parasitics -placement
+  set taps [mean_arrival $tap_pins slow]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return [expr {$taps + $own_tree}]
+}
+utl::info FLW 978 [format "clock: partitions' own trees %.1f ps (mean), taps %.1f ps on the trunk's wire" $own_tree \
+  [expr {[partition_estimate $tap_pins $own_tree] - $own_tree}]]
 set estimate [partition_estimate $tap_pins $own_tree]
 set count 0
 set stage 15.0
