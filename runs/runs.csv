@@ -53,3 +53,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025,rqd_top,ECO and GDS,16.6,0.0,6.4,0,0,,
 025,rqd_top,electrical ECO and GDS,16.6,0.0,6.4,0,0,4765.8,31950
 026,rqd_top,routing ECO rounds and GDS,16.6,0.0,6.3,0,0,4765.8,31950
+106a,rqd_lane,GDS,16.4,0.0,2.3,0,0,3626.2,26372
+106,rqd_lane,GDS,19.4,0.0,1.2,0,0,3627.0,26377
+027,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
