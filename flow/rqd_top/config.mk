@@ -48,6 +48,7 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/post_resize.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/post_place_repair.tcl

@@ -2,3 +2,4 @@
 source [file join [file dirname [info script]] scan.tcl]
 swap_scan_flops
 stitch_chains
+

@@ -1,3 +1,10 @@
+# feed cells set free again (pre_global_place.tcl)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_feed[0-9]\.} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Chains restitched by location once the registers have a place
 source [file join [file dirname [info script]] scan.tcl]
 stitch_chains
