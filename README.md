@@ -4,7 +4,7 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 ![Routed top level: four lanes at the corners, the decider in the centre column](runs/rqd_top_final.png)
 
-**Status: not signed off on the final outlines.** The outlines were cut to the planned utilisation (lane 87.264 x 116.64 um, decider 47.52 x 106.38 um, top 245.16 um square; specification, Floorplan). Both partitions give SIGNOFF PASS on them (`rqd_lane` run 106, `rqd_decider` run 027). The top has not yet been built through on its new outline: the first tries showed that the flow's I/O placer had moved every top pin away from the floorplan's pin map in every earlier top run (runs 024 to 026 included), since ORFS drops `FOOTPRINT_TCL` in its placement stage and the pins were only PLACED. With the pins fixed, the feed registers followed their pins along the west edge and setup missed by 44.7 ps after the tree; they are now held in the centre column during global placement, a change that has been checked on a placed database only. The last top that signed off (run 026, on the earlier 251.91 um outline and that earlier pin placement) therefore no longer stands for this design. One `make signoff` from a clean checkout is the next step.
+**Status: not signed off on the final outlines.** The outlines were cut to the planned utilisation (lane 87.264 x 116.64 um, decider 47.52 x 106.38 um, top 245.16 um square; specification, Floorplan). Both partitions give SIGNOFF PASS on them (`rqd_lane` run 106, `rqd_decider` run 027). The top has not yet been built through on its new outline: the first tries showed that the flow's I/O placer had moved every top pin away from the floorplan's pin map in every earlier top run (runs 024 to 026 included), since ORFS drops `FOOTPRINT_TCL` in its placement stage and the pins were only PLACED. With the pins fixed, the feed registers followed their pins along the west edge and setup missed by 44.7 ps after the tree; they are now held in the centre column during global placement, and the top's placement with that hook ended with setup +0.05 ps against its 20 ps placement margin; the clock tree, routing and sign-off have not been run on it. The last top that signed off (run 026, on the earlier 251.91 um outline and that earlier pin placement) therefore no longer stands for this design. One `make signoff` from a clean checkout is the next step.
 
 RTL freeze: the RTL is frozen at commit d096b64. A later RTL change needs a reason from a report, a review or a failing test.
 
