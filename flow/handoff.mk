@@ -42,6 +42,16 @@ $(HANDOFF)/$(1)/$(1)_$(3).sdc: $(2) $(HANDOFF)/$(1)/logs/source $(HANDOFF)/$(1)/
 		HANDOFF_LIBS='$(abspath $(call handoff_libs_$(1),slow))') || { rm -f $$@; exit 1; }
 endef
 
+# Mean clock arrival at the top's own registers, which the chip's port registers must match,
+# one session a corner. $(1) routed database, $(2) corner
+define handoff_clock
+$(HANDOFF)/rqd_top/rqd_top_clock_$(2).txt: $(1) $(HANDOFF)/rqd_top/logs/source $(HANDOFF)/rqd_top/rqd_top_$(2).spef \
+		$(call handoff_libs_rqd_top,$(2)) constraints/rqd_top.sdc $(HANDOFF_SCRIPTS)/clock_arrival.tcl
+	$$(call handoff_session,rqd_top,$(1),clock_arrival.tcl,clock_$(2),HANDOFF_CORNER=$(2) \
+		HANDOFF_SPEF=$(abspath $(HANDOFF)/rqd_top/rqd_top_$(2).spef) HANDOFF_SDC=$(RQD_ROOT)/constraints/rqd_top.sdc \
+		HANDOFF_LIBS='$(abspath $(call handoff_libs_rqd_top,$(2)))') || { rm -f $$@; exit 1; }
+endef
+
 # The views are written again whenever another database or extraction is named, even one
 # older than the views. $(1) level, $(2) routed database
 define handoff_source
@@ -74,6 +84,14 @@ endef
 $(eval $(call handoff_targets,lane,rqd_lane,$(LANE_HANDOFF_ODB)))
 $(eval $(call handoff_targets,decider,rqd_decider,$(DECIDER_HANDOFF_ODB)))
 $(eval $(call handoff_targets,top,rqd_top,$(TOP_HANDOFF_ODB)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_clock,$(TOP_HANDOFF_ODB),$(corner))))
+
+# The tap report of the final tree at every corner; it fails when the spread misses.
+$(HANDOFF)/rqd_top/rqd_top_taps.txt: $(TOP_HANDOFF_ODB) $(HANDOFF)/rqd_top/logs/source flow/rqd_top/tap_report.tcl
+	mkdir -p $(@D)
+	$(MAKE) -s --no-print-directory top-tap-report > $@.partial && mv $@.partial $@
+
+handoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rqd_top/rqd_top_clock_$(corner).txt) $(HANDOFF)/rqd_top/rqd_top_taps.txt
 
 handoff: handoff-lane handoff-decider handoff-top
 

@@ -1,6 +1,6 @@
-# feed cells set free again (pre_global_place.tcl)
+# feed and slice control cells set free again (pre_global_place.tcl)
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_feed[0-9]\.} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
 }
 set feed [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $feed]
 
+# Each slice's pointers and write flags join them. Left free, they went to the channels
+# between the lanes, up to 70 um from the feed registers, and the paths through the
+# classification into the held registers began 226 ps short after buffering (run 029).
+set control {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane_path\\?\[[0-3]\\?\]\.u_slice\.(channel_pointer|write_pointer|read_pointer|fifo_count|held_write|held_entry|msg_valid)[\\\[$]} [$inst getName]]} {
+    lappend control $inst
+  }
+}
+lappend feed {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $control]
+
 # eleven columns 2.16 um apart, rows 1.08 um apart from 32 rows above the decider
 set columns 11
 set pitch_x [ord::microns_to_dbu 2.16]
@@ -28,4 +39,4 @@ foreach inst $feed {
   $inst setPlacementStatus FIRM
   incr index
 }
-utl::info FLW 919 "placement: $index feed cells held north of the root gates"
+utl::info FLW 919 "placement: $index feed and slice control cells held north of the root gates"
