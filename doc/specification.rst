@@ -88,7 +88,7 @@ Clock tree
 
 A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target of 190 ps at SS (the lane's unpadded tree), so that the lanes (with SRAMs) and the decider (without) reach their registers at the same time. Buffers between the clock pin and the tree's root pad the decider to the target.
 
-The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. For the taps, each partition's own tree is measured on its routed database, and the taps' arrival is estimated with the trunk's own wire (M6 across and M7 up and down, with the resistance divided by the trunk rule's widening of five). With the M5 wire of the trees below the taps, a lane's tap read 346 ps at SS on run 025's tree against 320 ps extracted once routed, and 313 ps with the trunk's wire; the top's own trees read within 2% of extraction. On the routed database the ECO then brings the mean arrival of the top's registers and of the partitions' registers (tap arrival plus the partition's own tree, measured on its routed database) together. Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021). The timing ECO routes every signal net again on its guides, and the trunk's nets with them under their non-default rule (66 markers on M6 and M7 in run 024, where the trunk was kept at the old spacing). An electrical ECO round follows on the extracted database: it resizes the buffer behind each pin over the slew limit, evens out the partitions' taps by whole delay stages (taken out of a tap's row of delay buffers or added to it) where they stand more than 8 ps apart and a stage brings them closer, and routes again only the nets that it changed and the trunk's nets whose pins come within 5 um of them. In run 024 that round routed the whole trunk again after the taps had been balanced, and a lane's tap came 20 to 30 ps later at SS; in run 025 the taps stand 16.6 ps apart at SS after both rounds. Sign-off's routing check found two pairs of trunk wires 32 nm apart on M6 after that round in run 025. The router reads a trunk wire that is already routed at the layer's own width of 32 nm, not at the rule's 160 nm, so a trunk net routed again beside a kept one came 64 nm closer than it saw. The trunk rule's spacing is therefore five times the minimum (160 nm), which leaves at least the 72 nm that the layers' table asks beside a wide wire.
+The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. For the taps, each partition's own tree is measured on its routed database, and the taps' arrival is estimated with the trunk's own wire (M6 across and M7 up and down, with the resistance divided by the trunk rule's widening of five). With the M5 wire of the trees below the taps, a lane's tap read 346 ps at SS on run 025's tree against 320 ps extracted once routed, and 313 ps with the trunk's wire; the top's own trees read within 2% of extraction. On the routed database the ECO then brings the mean arrival of the top's registers and of the partitions' registers (tap arrival plus the partition's own tree, measured on its routed database) together. Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021). The timing ECO routes every signal net again on its guides, and the trunk's nets with them under their non-default rule (66 markers on M6 and M7 in run 024, where the trunk was kept at the old spacing). An electrical ECO round follows on the extracted database: it resizes the buffer behind each pin over the slew limit, evens out the partitions' taps by whole delay stages (taken out of a tap's row of delay buffers or added to it) where they stand more than 8 ps apart and a stage brings them closer, and routes again only the nets that it changed and the trunk's nets whose pins come within 5 um of them. In run 024 that round routed the whole trunk again after the taps had been balanced, and a lane's tap came 20 to 30 ps later at SS; in run 025 the taps stand 16.6 ps apart at SS after both rounds. Sign-off's routing check found two pairs of trunk wires 32 nm apart on M6 after that round in run 025. The router reads a trunk wire that is already routed at the layer's own width of 32 nm, not at the rule's 160 nm, so a trunk net routed again beside a kept one came 64 nm closer than it saw. The electrical round therefore gives the trunk nets that it routes 160 nm of spacing, which leaves at least the 72 nm that the layers' table asks beside a wide wire. The rule itself keeps twice the minimum, because at 160 nm the global router could not fit the branches north of the decider and took the rule off them one net at a time (run 030).
 
 =========================== ========== =============================================
 figure                      target     why

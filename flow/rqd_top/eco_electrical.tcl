@@ -243,6 +243,17 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 966 "eco: electrical, [dict size $touched] nets routed again"
 global_route -end_incremental
+
+# The detailed router reads a kept trunk wire at the layer's own width of 32 nm, so a kept
+# 160 nm wire looks 64 nm narrower on each side than it is. At twice the spacing, run
+# 025's round left two pairs of trunk wires 32 nm apart, where the spacing table asks 72.
+# Trunk nets routed here get 160 nm, which leaves at least 96 nm to a kept one. The global
+# route above keeps the rule as it was, since it cannot fit 160 nm north of the decider.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name {M6 M7} {
+  set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $name]]
+  $layer_rule setSpacing [$layer_rule getWidth]
+}
 if {[dict size $touched] > 0} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_electrical_drc.rpt
 }

@@ -249,11 +249,11 @@ foreach name [dict keys $partitions] {
 # M6 and M7 (M6.W.3, M7.W.3), which double width broke. The layer range holds for every
 # clock net that drives no register, so only the leaf nets of the trees below the taps use
 # the lower layers.
-# The spacing is 160 nm too, where the table asks 72 nm beside a wide wire. The detailed
-# router reads a trunk wire that is already routed at the layer's own width of 32 nm, so
-# in an ECO round a kept trunk wire looks 64 nm narrower on each side than it is. At twice
-# the spacing, run 025's electrical round left two pairs of trunk wires 32 nm apart.
-create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *5}
+# The spacing is twice the minimum, and the spacing table adds its 72 nm beside a wide
+# wire. At 160 nm the global router could not fit the branches north of the decider and
+# took the rule off them one by one (GRT-0273, run 030). The electrical ECO routes a few
+# trunk nets beside kept ones and widens the spacing for that (eco_electrical.tcl).
+create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *2}
 foreach name $trunk_nets {
   set net [$block findNet $name]
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
