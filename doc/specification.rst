@@ -160,7 +160,7 @@ top         245.16 x 245.16      60,103.4     60,500
 Power
 -----
 
-Each partition has M1 rails, M4 and M5 straps and M5 supply pins. The top has an M8 and M9 mesh fed from a stated bump pattern, with M1 rails and straps in its own regions. The static drop limit of 3% per rail is shared out between the levels, since their drops add: 1% inside a partition and 2% in the top. Each SRAM draws 4 mW.
+Each partition has M1 rails, M4 and M5 straps and M5 supply pins. The top has M1 and M2 rails, M5 straps and an M8 and M9 mesh, whose M9 straps are its supply pins. The chip's grid meets the block there, and the drop analysis feeds each supply over those pins, which holds every M9 strap at the supply along its length; the drop from the chip's bumps down to M9 is the chip's. The static drop limit of 3% per rail is shared out between the levels, since their drops add: 1% inside a partition and 2% in the top. Each SRAM draws 4 mW.
 
 A stacked via from M5 to M8 has seven rows of cuts. A full stack under a 1.6 um strap left pads 1.5 um tall on M6, beyond the 640 nm width limit, and its end cuts on the edge of the M7 pad. The drop analysis loads a partition's current at the middle of each of its supply pin shapes, while the rows draw it all along each strap. Each partition's hand-off LEF therefore gives every strap also as abutting pieces of one rail pitch (0.54 um), which cover exactly the strap and leave the layout unchanged, and the top is built on that LEF. The top's grid came out the same with and without the pieces. On run 020's database a trial of the same analysis with these pieces gave 0.34% in place of 5.08%.
 
