@@ -63,12 +63,20 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $column_x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   incr port_buffers
+  # placement buffers behind it, chains of them too
+  set drivers {}
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set drivers [list $buffer]
+  }
+  while {[llength $drivers] > 0} {
+    set driver [lindex $drivers 0]
+    set drivers [lrange $drivers 1 end]
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
       set load [$iterm getInst]
-      if {$load ne $buffer && [string match BUF* [[$load getMaster] getName]] && [string match place* [$load getName]] &&
+      if {$load ne $driver && [string match BUF* [[$load getMaster] getName]] && [string match place* [$load getName]] &&
           [llength [[[$load findITerm Y] getNet] getBTerms]] == 0} {
         lappend behind [$load getName]
+        lappend drivers $load
       }
     }
   }
