@@ -132,7 +132,9 @@ Floorplan
 
 The top outline is square, with the lanes at the corners and the decider at the centre. ``u_lane0`` sits at the north-west in R0 and the others are mirrored (MY at the north-east, MX at the south-west, R180 at the south-east), so that every lane's pins lie on its inner edges, near the die centre. The decider sits in the column between the west and east lanes. Every channel between partitions is at most 12 um wide.
 
-The centre column above and below the decider holds the top logic: the feed registers, the crossbar slices beside the lanes' message pins, the arbiter beside their update pins, the root clock gates just north of the decider and the ring in the south part. The 516 feed pins are spread along the west edge on M6 and run over the west lanes on M6 and M7 to the centre column, because a 12 um channel has about 440 horizontal tracks on M4 and M6 together, fewer than the 516 feed signals and the partition buses need. The actions leave by the east channel.
+The centre column above and below the decider holds the top logic: the feed registers, the crossbar slices, the arbiter beside the lanes' update pins, the root clock gates just north of the decider and the ring in the south part. The 516 feed pins are spread along the west edge on M6 and run over the west lanes on M6 and M7 to the centre column, because a 12 um channel has about 440 horizontal tracks on M4 and M6 together, fewer than the 516 feed signals and the partition buses need. The actions leave by the east channel.
+
+A slice classifies the cycle's messages from the feed registers through its pointers into its held registers in one cycle, about 850 ps of cells at SS, so that path leaves no room for wire. The feed registers and each slice's pointers and write flags are therefore held on a grid north of the root gates during global placement and set free after it; the slice's FIFO words and output register spread from there towards the lane's message pins, since each of their paths has a whole cycle. No cell can stand on a lane, so each feed port's buffer is moved to the column east of the west lanes at its pin's height after global placement, and the placement buffers behind it are taken out for the resizer to place again (runs 028 to 030 give the tries).
 
 Partitions route on M1 to M5, with signal pins on M4 at their inner edges and supply pins on M5. The top owns M6 and M7 for the clock tree and the partition buses, and M8 and M9 for power, which reaches each partition's M5 pins through stacked vias.
 

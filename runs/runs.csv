@@ -56,3 +56,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 106a,rqd_lane,GDS,16.4,0.0,2.3,0,0,3626.2,26372
 106,rqd_lane,GDS,19.4,0.0,1.2,0,0,3627.0,26377
 027,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
+028,rqd_top,clock tree,-44.7,-5158.0,,,,,
+029,rqd_top,placement,0.0,0.0,,,,,
+029,rqd_top,clock tree (stopped),-48.3,,,,,,
+030,rqd_top,placement,0.0,0.0,,,,,
+030,rqd_top,clock tree,7.6,0.0,6.5,,,,
+030,rqd_top,global route,,,,0,,,
