@@ -123,14 +123,15 @@ proc port_bits {patterns} {
   return $names
 }
 
-proc place_edge {names edge layer low high} {
+proc place_edge {names edge layer low high {widening 1}} {
   set die [[ord::get_db_block] getDieArea]
   set right [ord::dbu_to_microns [$die xMax]]
   set top [ord::dbu_to_microns [$die yMax]]
   set count [llength $names]
   set step [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0}]
-  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  set depth [expr {8 * $width}]
+  set minimum [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set width [expr {$widening * $minimum}]
+  set depth [expr {8 * $minimum}]
   set index 0
   foreach name $names {
     set along [expr {$low + $index * $step}]
@@ -180,7 +181,9 @@ set ring_span [expr {[llength $ring_pins] * 0.48}]
 place_edge $ring_pins south M5 [expr {$centre_x - $ring_span / 2}] [expr {$centre_x + $ring_span / 2}]
 
 # The clock enters at the middle of the north edge on M7, with reset and scan beside it.
-place_edge {clk} north M7 $centre_x $centre_x
+# Its pin is as wide as the trunk's wire (htree.tcl), so that wire and pin make one
+# rectangle: a 32 nm pin under the 160 nm wire gave three Rect_Only markers on M7 (run 031).
+place_edge {clk} north M7 $centre_x $centre_x 5
 set west_pins [port_bits {rst_n scan_en scan_in*}]
 set east_pins [port_bits {scan_out*}]
 place_edge $west_pins north M5 [expr {$centre_x - 2.0 - [llength $west_pins] * 0.96}] [expr {$centre_x - 2.0}]
