@@ -200,52 +200,52 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured on the final routed databases of the lane (run 105), the decider (run 023) and the top after its ECO rounds (run 025; the clock rows on run 026, whose routing ECO changed wires only), with the top's tap reports made on its final database and SPEF.
+The figures below were measured in release run 031 on the final routed databases of the lane, the decider and the top, with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
 ============== ===================== ============================================ ========
-utilisation    lane                  51.91% (3,629.0 um2 cells, 1,685.4 um2       PASS
-                                     SRAMs, 10,237.3 um2 core)
-utilisation    decider               59.50% (2,908.1 um2 cells, 4,887.7 um2 core) PASS
-utilisation    top                   81.90%, partitions counted as macros         no limit
-hold buffers   lane                  0.81% (403 buffers, 29.4 um2)                PASS
-hold buffers   decider               1.29% (514 buffers, 37.5 um2)                PASS
-hold buffers   top                   3.10% (2,028 buffers, 147.9 um2)             PASS
-SLVT           lane                  3.59% (946 of 26,374 cells)                  PASS
-SLVT           decider               8.85% (2,011 of 22,735 cells)                PASS
-SLVT           top                   12.14% (3,880 of 31,950 cells)               PASS
-idle power     all three             2.88% of the workload's power (estimate)     PASS
-tap spread     top, SS               17.8 ps (13.3 TT, 10.8 FF; estimate)         PASS
-core skew      all levels, SS        85.5 ps (68.8 TT, 61.6 FF; estimate)         PASS
-insertion      all levels, SS        543.0 ps (estimate)                          PASS
+utilisation    lane                  53.71% (3,627.0 um2 cells, 1,685.4 um2       PASS
+                                     SRAMs, 9,891.1 um2 core)
+utilisation    decider               60.02% (2,918.5 um2 cells, 4,862.5 um2 core) PASS
+utilisation    top                   84.07%, partitions counted as macros         no limit
+hold buffers   lane                  0.84% (419 buffers, 30.5 um2)                PASS
+hold buffers   decider               1.30% (520 buffers, 37.9 um2)                PASS
+hold buffers   top                   1.31% (854 buffers, 62.3 um2)                PASS
+SLVT           lane                  3.14% (827 of 26,377 cells)                  PASS
+SLVT           decider               10.57% (2,414 of 22,840 cells)               PASS
+SLVT           top                   12.90% (4,071 of 31,552 cells)               PASS
+idle power     all three             2.71% of the workload's power (estimate)     PASS
+tap spread     top, SS               4.4 ps (2.6 TT, 2.3 FF; estimate)            PASS
+core skew      all levels, SS        71.0 ps (70.4 TT, 73.6 FF; estimate)         PASS
+insertion      all levels, SS        533.7 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
-Standard-cell power at the typical corner, over the 2,000-cycle windows of the two runs:
+Standard-cell power at the typical corner, over the 1,938 ns windows of the two runs:
 
 ============= =========== ========= ======== ========== ==============
 instance      level       workload  idle     idle share pins annotated
 ============= =========== ========= ======== ========== ==============
-``dut``       top         9.922 mW  1.813 mW 18.3%      100%
-``u_lane0``   lane        12.591 mW 0.043 mW 0.3%       100%
-``u_lane1``   lane        12.653 mW 0.043 mW 0.3%       100%
-``u_lane2``   lane        12.632 mW 0.043 mW 0.3%       100%
-``u_lane3``   lane        12.582 mW 0.043 mW 0.3%       100%
-``u_decider`` decider     10.636 mW 0.059 mW 0.6%       100%
-whole top                 71.017 mW 2.045 mW 2.9%
+``dut``       top         10.034 mW 1.709 mW 17.0%      100%
+``u_lane0``   lane        12.630 mW 0.040 mW 0.3%       100%
+``u_lane1``   lane        12.688 mW 0.040 mW 0.3%       100%
+``u_lane2``   lane        12.669 mW 0.040 mW 0.3%       100%
+``u_lane3``   lane        12.620 mW 0.041 mW 0.3%       100%
+``u_decider`` decider     10.748 mW 0.067 mW 0.6%       100%
+whole top                 71.390 mW 1.937 mW 2.7%
 ============= =========== ========= ======== ========== ==============
 
-While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024).
+While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024), and to 1.31% on the final outline.
 
-The top's own registers spread over 85.5 ps at SS (457.5 to 543.0 ps in run 026's tap report), the write-gated words latest; in run 021 the core skew failed at every corner (135.0 ps at SS).
+The top's own registers spread over 71.0 ps at SS (462.7 to 533.7 ps in run 031's tap report), within the 100 ps target; in run 021 the core skew failed at every corner (135.0 ps at SS).
 
 =========================== ================================================================
 self-test                   result
 =========================== ================================================================
 ``figures-selftest`` area   each spoilt copy fails on its own figure, and a missing database
                             fails
-``figures-selftest`` power  the six root gates held open give 67.3% (46.4 of 69.0 mW) and
-                            the figure fails
-``figures-clock-selftest``  the late tap gives a 33.4 ps spread and fails, and the missing
-                            decider fails
+``figures-selftest`` power  the six root gates held open give 68.21% and the figure fails
+                            (run 031)
+``figures-clock-selftest``  the late tap gives a 33.7 ps spread and fails, and the missing
+                            decider fails (run 031)
 =========================== ================================================================

@@ -1,14 +1,87 @@
 Sensa-RQD integration notes
 ===========================
 
-Sensa-RQD sits between the book builder (four feed channels on the west edge) and order entry (the action link on the east edge), with the management ring on the south edge. This page lists what the chip around it must provide. The ports and cycle rules are in the interface page (Sensa-RQD interface).
+Sensa-RQD sits between the book builder, whose four feed channels enter on the west edge, and order entry, which takes the actions on the east edge. The management ring enters on the south edge, and the clock, reset and scan ports on the north edge. This page gives what the chip around the block must provide and what it can rely on. The ports and cycle rules are in the interface page (Sensa-RQD interface). Figures marked as estimates rest on the SRAM's typical-only Liberty view or on a partition's timing model. Every figure on this page comes from release run 031 unless another run is named.
+
+Outline and placement
+---------------------
+
+``rqd_top`` is 245.16 x 245.16 um (60,103 um2), 908 rows of 0.27 um. It holds five hardened instances:
+
+============= ================ =========== ===================== =====================
+instance      view             orientation origin (um)           size (um)
+============= ================ =========== ===================== =====================
+``u_lane0``   ``rqd_lane``     R0          0, 127.44             87.264 x 116.64
+``u_lane1``   ``rqd_lane``     MY          157.896, 127.44       87.264 x 116.64
+``u_lane2``   ``rqd_lane``     MX          0, 1.08               87.264 x 116.64
+``u_lane3``   ``rqd_lane``     R180        157.896, 1.08         87.264 x 116.64
+``u_decider`` ``rqd_decider``  R0          98.82, 69.12          47.52 x 106.38
+============= ================ =========== ===================== =====================
+
+The block uses every routing layer up to M9. Its signals route on M2 to M7 and its supplies on M1, M2, M5, M8 and M9, so the chip routes no signal across it.
+
+Pins
+----
+
+Every signal pin sits on a track centre at the die edge, and each group is spread evenly over its stretch of edge. Positions are pin centres along the edge, from the south-west corner.
+
+================================================= ===== ===== ===== ===================================
+pins                                              edge  layer count span (um)
+================================================= ===== ===== ===== ===================================
+``feed0_valid``, ``feed0_data[127:0]``            west  M6    129   y 183.70 to 243.15
+``feed1_valid``, ``feed1_data[127:0]``            west  M6    129   y 123.73 to 183.25
+``feed2_valid``, ``feed2_data[127:0]``            west  M6    129   y 63.82 to 123.28
+``feed3_valid``, ``feed3_data[127:0]``            west  M6    129   y 3.86 to 63.31
+``feed_resync[3:0]``                              west  M6    4     y 2.00 to 3.41
+``act_credit``, ``act_valid``, ``act_data[95:0]`` east  M6    98    y 116.30 to 128.85
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``       south M5    37    x 105.32 to 122.84
+``ring_out_*``                                    south M5    35    x 123.32 to 139.88
+``clk``                                           north M7    1     x 122.58
+``rst_n``, ``scan_en``, ``scan_in[12:0]``         north M5    15    x 106.19 to 120.59
+``scan_out[12:0]``                                north M5    13    x 124.57 to 137.05
+``VDD``                                           top   M9    23    straps 1.6 um wide, x 2.9 to 240.5
+``VSS``                                           top   M9    22    straps 1.6 um wide, x 11.3 to 238.1
+================================================= ===== ===== ===== ===================================
+
+The M9 straps of each net stand 10.8 um apart, VDD and VSS alternating.
+
+Within a feed channel the valid pin is the northmost and the data bits follow in order. The pin placement is ``flow/rqd_top/floorplan.tcl``, and the hand-off LEF holds every pin's shape.
 
 Clocks
 ------
 
-``clk`` must be the 1.03125 GHz core clock, the feed line rate divided by 25. ``ring_clk`` runs at 125 MHz from any source, since every crossing is synchronised. In scan shift both run at 100 MHz from the tester.
+``clk`` must be the 1.03125 GHz core clock (969.697 ps), the feed line rate divided by 25. ``ring_clk`` runs at 125 MHz from any source, since every crossing between the two is synchronised. In scan shift both run at 100 MHz from the tester.
 
-Every port delay of the block counts from the mean arrival of ``clk`` at the block's own registers, not from the ``clk`` pin. The book builder must launch the feed, and order entry must capture the actions and launch ``act_credit``, with registers that see the clock at that same mean arrival. Integration sets this in chip-level timing with the insertion delay that the hand-off reports for each corner (the target is 595 ps at most), and checks it there. With that latency in place the budgets are:
+Every port delay of the block counts from the mean arrival of ``clk`` at the top's own registers, not from the ``clk`` pin. The book builder must launch the feed, and order entry must capture the actions and launch ``act_credit``, with registers that see the clock at that mean arrival. Chip-level timing sets it as the latency of those registers' clock at each corner:
+
+====== ================= ================== ====================== =======================
+corner ``clk`` mean (ps) ``clk`` range (ps) ``ring_clk`` mean (ps) ``ring_clk`` range (ps)
+====== ================= ================== ====================== =======================
+SS     465.1             432.9 to 499.1     113.0                  111.5 to 114.5
+TT     343.7             318.3 to 380.2     81.8                   80.5 to 83.2
+FF     274.2             252.7 to 314.4     64.9                   63.7 to 66.3
+====== ================= ================== ====================== =======================
+
+The arrivals count from the clock pin and are measured over the top's own registers (5890 on ``clk``, 326 on ``ring_clk``) on the routed database with extracted parasitics.
+
+The partitions' registers see the clock later than the top's, by their own tree behind each tap. The taps are balanced to each other by the H-tree (``flow/rqd_top/htree.tcl``) and its tap report:
+
+==================== ===== ===== =====
+tap (arrival in ps)  SS    TT    FF
+==================== ===== ===== =====
+``u_decider``        305.5 214.5 162.6
+``u_lane0``          309.2 217.1 164.6
+``u_lane1``          308.4 216.3 163.8
+``u_lane2``          308.8 217.0 164.9
+``u_lane3``          309.9 217.1 164.4
+``clk_tap_top``      271.3 192.4 147.5
+``clk_tap_free``     276.5 196.5 150.4
+partition tap spread 4.4   2.6   2.3
+==================== ===== ===== =====
+
+The tap report is an estimate: it reads the partitions' own trees from their routed databases and the top's trunk from its extracted layout.
+
+With that latency in place the budgets outside the block are:
 
 ============= ========= ======== ================================================
 port          max       min      outside the block
@@ -19,15 +92,29 @@ port          max       min      outside the block
 others        40%       0        ``rst_n``, ``scan*``
 ============= ========= ======== ================================================
 
+The constraints of each mode are ``rqd_top_func.sdc`` and ``rqd_top_shift.sdc`` in the hand-off. Each port delay there names the register whose arrival is nearest the mean (``-reference_pin``).
+
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` may be asserted at any time and must stay low for at least 8 ns. The block synchronises both. After ``rst_n`` rises the lanes clear their SRAMs, and feed messages are dropped and counted until the edge E0+133 given in the interface page. A core reset also clears the decider's tables, so the ring master must write them again after every core reset.
+``rst_n`` resets every ``clk`` register and ``ring_rst_n`` every ``ring_clk`` register. Either may be asserted at any time, alone or together with the other, and each must stay low for at least 8 ns (one ``ring_clk`` period), which covers every synchroniser and handshake it must clear. Each is asserted at once and released through a two-stage synchroniser in its own domain. With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
+
+=============== ==============================================================
+edge            event
+=============== ==============================================================
+E0+3            the first ``act_credit`` that is counted; earlier ones are ignored
+E0+4 to E0+131  the lanes clear their SRAMs, one word a cycle
+E0+133          the first feed message that is accepted; earlier ones are dropped and counted
+=============== ==============================================================
+
+Order entry must take every ``rst_n`` low as cancelling all its grants and grant its free slots again from E0+3. A core reset also clears the decider's tables, so the ring master must write them again after every core reset. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, the first frame carried is the one sampled at RE0+5.
+
+The testbench pulses each reset in mid-traffic, and from random register contents releases each alone and both together at the minimum length and checks an access in the first cycle after each (``test=resets`` and ``test=cold``).
 
 Order entry
 -----------
 
-Order entry grants action credits, one per cycle with ``act_credit`` high, up to 16 outstanding. It must take every ``rst_n`` low as cancelling all its grants and grant its free slots again from E0+3. An action carries the epoch of the quote that it names. Order entry must discard an action whose epoch is not the current one of its (instrument, side).
+Order entry grants action credits, one per cycle with ``act_credit`` high, up to 16 outstanding. An action carries the epoch of the quote that it names, and order entry must discard an action whose epoch is not the current one of its (instrument, side).
 
 Book builder
 ------------
@@ -43,28 +130,108 @@ Ring master
 
 The ring master sends 34-bit frames with ``done`` clear and reads them back three ``ring_clk`` cycles later. A write that comes back with ``done`` clear was not taken and must be sent again. Status reads are answered from a copy that is at most 16 ring cycles old.
 
-Power and scan
---------------
+Power
+-----
 
-The static drop limit of 3% per rail is shared as 2% in the top and 1% in each partition. Each SRAM draws 4 mW. The 13 scan chains are listed in the interface page. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. Its supply pins are the M9 straps over the whole die:
+
+========= =================================================================
+layer     top grid
+========= =================================================================
+M1, M2    rails on every row, 0.018 um wide, 0.54 um pitch
+M5        straps 0.12 um wide, 5.4 um pitch
+M8        straps 1.6 um wide, 10.8 um pitch for each net
+M9        straps 1.6 um wide, 10.8 um pitch for each net; the supply pins
+========= =================================================================
+
+M5 reaches M8 through stacks of at most seven rows of cuts, over the top logic and over each partition's M5 supply straps. The chip's grid must contact every M9 strap along its length. The drop figures below hold each M9 strap at the supply, as sign-off feeds a net over its block pins on their highest layer, so the drop from the chip's bumps down to M9 comes on top of them and is the chip's to budget.
+
+======================= ===== ===== =====
+level                   VDD   VSS   limit
+======================= ===== ===== =====
+``rqd_lane``            0.36% 0.37% 1%
+``rqd_decider``         0.09% 0.11% 1%
+``rqd_top``             1.10% 0.32% 2%
+``rqd_lane`` and top    1.46% 0.70% 3%
+``rqd_decider`` and top 1.19% 0.43% 3%
+======================= ===== ===== =====
+
+Each level's drop is sign-off's static analysis of that level at the typical corner. A partition's worst point and the top's need not lie above each other, so the sums are an upper bound.
+
+Each SRAM draws 4 mW in the analysis. The limit of 3% per rail is shared as 1% inside a partition and 2% in the top, because the drops add.
+
+Scan
+----
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The flop counts come from the scan shift simulation on the final netlists, which traces each chain:
+
+===== ============= ============ ===== ========
+chain registers of  clock        flops inverted
+===== ============= ============ ===== ========
+0     ``u_lane0``   ``clk``      1,928 no
+1     ``u_lane0``   ``clk``      1,928 no
+2     ``u_lane1``   ``clk``      1,928 no
+3     ``u_lane1``   ``clk``      1,928 no
+4     ``u_lane2``   ``clk``      1,928 no
+5     ``u_lane2``   ``clk``      1,928 no
+6     ``u_lane3``   ``clk``      1,928 no
+7     ``u_lane3``   ``clk``      1,928 no
+8     ``u_decider`` ``clk``      1,024 no
+9     ``u_decider`` ``clk``      1,024 no
+10    top logic     ``clk``      2,943 yes
+11    top logic     ``clk``      2,943 yes
+12    top logic     ``ring_clk`` 322   no
+===== ============= ============ ===== ========
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every root clock gate is open while ``scan_en`` is high. The lane chains pass through the partitions and the top chains through the top's own registers. ASAP7's scan flop has only an inverted output, so a chain with an odd number of inverting stages comes out inverted, as the table says.
+
+Partition budgets
+-----------------
+
+Each partition is timed against budgets at its ports, counted from the mean arrival of ``clk`` at its own registers. ``make budgets`` writes them from the partition's constraints of both modes, one row for each port and mode, with the register that the delays refer to:
+
+=============== ========= ======== ============== ============== =====
+partition       mode      ports    inputs         outputs        rows
+                                   max, min (ps)  max, min (ps)
+=============== ========= ======== ============== ============== =====
+``rqd_lane``    func      47 in,   485, 30        485, 0         156
+                          109 out
+``rqd_lane``    shift              4,000, 0       4,000, 0       156
+``rqd_decider`` func      143 in,  485, 30        485, 0         245
+                          102 out
+``rqd_decider`` shift              4,000, 0       4,000, 0       245
+=============== ========= ======== ============== ============== =====
+
+Every port of a partition is registered inside it, and the top registers every signal on its side of the boundary, so each budget is half the period for the wire and the other level's register. The minimum input delay of 30 ps stands below the top's fastest clock-to-output at FF. The top itself is timed on the partitions' timing models, and flat timing across the levels with every netlist and SPEF reads the same boundary paths without the models (``make flat-timing``).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database. Each Liberty view and each SDC is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``.
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of release run 031.
 
-============================ ==========================================================================
-file                         contents
-============================ ==========================================================================
-``LEVEL.gds``                the flow's ``6_final.gds`` from beside the database
-``LEVEL.lef``                abstract, from ``write_abstract_lef -bloat_occupied_layers``
-``LEVEL.v``                  netlist without fill, tap and decap cells
-``LEVEL.pg.v``               the same netlist with supply pins, for LVS
-``LEVEL_CORNER.lib``         timing model at ``slow``, ``typical`` and ``fast``
-``LEVEL_CORNER.spef``        parasitics extracted from the routed layout, one file for each corner
-``LEVEL_MODE.sdc``           constraints of ``func`` and ``shift`` as the timer holds them
-``LEVEL_budgets.txt``        port budgets of a partition in both modes (``make budgets``)
-============================ ==========================================================================
+=========================== ============== ===================================================== ============ =============== ===========
+file                        corner or mode contents                                              lane (bytes) decider (bytes) top (bytes)
+=========================== ============== ===================================================== ============ =============== ===========
+``LEVEL.gds``               all            GDS of the level, partitions' GDS included at the top 41,108,988   28,477,222      120,712,668
+``LEVEL.lef``               all            abstract: pins, obstructions and supply pins          326,687      191,133         1,003,274
+``LEVEL.v``                 all            netlist without fill, tap and decap cells             4,242,745    4,218,370       4,146,573
+``LEVEL.pg.v``              all            netlist with supply pins                              5,034,277    4,903,612       5,093,325
+``LEVEL_slow.lib``          SS             timing model                                          147,264      194,062         326,082
+``LEVEL_typical.lib``       TT             timing model                                          147,010      193,750         325,684
+``LEVEL_fast.lib``          FF             timing model                                          146,857      193,636         325,525
+``LEVEL_slow.spef``         SS             extracted parasitics                                  48,930,850   28,444,619      59,742,514
+``LEVEL_typical.spef``      TT             extracted parasitics                                  48,930,850   28,444,619      59,742,514
+``LEVEL_fast.spef``         FF             extracted parasitics                                  48,930,850   28,444,619      59,742,514
+``LEVEL_func.sdc``          func           constraints                                           62,578       104,863         345,114
+``LEVEL_shift.sdc``         shift          constraints                                           62,689       104,967         345,766
+``LEVEL_budgets.txt``       both           port budgets (partitions)                             29,708       48,088
+``LEVEL_clock_slow.txt``    SS             clock arrival at the top's registers                                               302
+``LEVEL_clock_typical.txt`` TT             clock arrival at the top's registers                                               295
+``LEVEL_clock_fast.txt``    FF             clock arrival at the top's registers                                               303
+``LEVEL_taps.txt``          all            tap report                                                                         3,763
+=========================== ============== ===================================================== ============ =============== ===========
+
+Every timing figure through an SRAM rests on its typical-only Liberty view, derated by 10%, so the lane's Liberty views and every top view that uses them (the top's Liberty, its tap report and its constraints' reference arrivals) are estimates. The SPEF files of a level are the same at every corner, since ASAP7 has one set of extraction rules.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -75,17 +242,7 @@ The session extracts the routed layout with ``extract_parasitics`` and the platf
 
 The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read with no mode set, so ``scan_en`` stays free and the model holds the arcs of both modes. In ``func`` the case analysis would remove the setup and hold arcs of ``scan_en``, which the top needs in shift mode. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
 
-The corners come out distinct, for example in the lane's views (the larger of rise and fall, 1.44 fF on the output):
-
-========== ============================ ===================== ====================
-corner     ``upd_valid`` clock to Q     ``msg_valid`` setup   ``msg_valid`` hold
-========== ============================ ===================== ====================
-slow       331.7 ps                     74.1 ps               91.4 ps
-typical    237.4 ps                     39.3 ps               74.9 ps
-fast       184.5 ps                     24.8 ps               68.5 ps
-========== ============================ ===================== ====================
-
-The top's views are written with the partitions' hand-off Liberty of the same corner (``TOP_HANDOFF_VIEWS``), so they are estimates as well.
+The top's views are written with the partitions' hand-off Liberty of the same corner (``TOP_HANDOFF_VIEWS``), so they are estimates as well. The clock arrival files are written the same way, one session a corner, from the top's routed database and its extracted parasitics; they list the mean, earliest and latest arrival over the top's own registers and the register nearest the mean. The tap report is ``make top-tap-report`` on the same database.
 
 Constraints and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,9 +274,13 @@ variable                   default and use
 
 The GDS is copied from beside the named database, so a level's target fails on a database that has none. Naming another database or extraction writes the views again, even from a file older than they are. The sessions use two threads each, and ``make -j2`` runs two at a time (under 1 GB each for a partition).
 
-Views written so far
-~~~~~~~~~~~~~~~~~~~~
 
-The lane's and the decider's views were written from their routed databases (kept as copies in ``build/handoff/inputs``). With two sessions at a time both took 1.5 minutes. The budget tables hold 312 rows for the lane and 490 for the decider. Every partition input reads 485 ps (maximum) and 30 ps (minimum) in ``func`` and 4,000 ps and 0 in ``shift``. Every output reads 485 ps and 0 in ``func`` and 4,000 ps and 0 in ``shift``.
 
-The top is not yet routed, and its hand-off has not been written. Its targets were tried on the top's clock-tree database, which holds the netlist from before the write clock gates, with ``HANDOFF_EXTRACTION=placement`` and ``HANDOFF=build/handoff/trial``. Every file but the GDS was written, and ``handoff-top`` stopped at the missing ``6_final.gds``, as it must.
+Open items
+----------
+
+* The top is not signed off. Release run 031 fails sign-off's routing check on three Rect Only markers on M7 at the ``clk`` pin, where the trunk's 160 nm wire meets the 32 nm pin. The pin is 160 nm wide from commit 5474c47; a build on that commit (run 032) routed without router violations, and its electrical ECO stopped on a scan-enable net that resizing cannot bring under the slew mark. The ``clk`` pin in the hand-off LEF of the release is the 32 nm one.
+* Flat timing across the levels fails on hold at FF by 13.9 ps (153 endpoints, the lanes' ``upd_data`` registers into the arbiter's write-gated words), where the top's sign-off on the lanes' timing models reads +3.9 ps. Chip-level timing on the hand-off models will read the optimistic figure until this is closed.
+* The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
+* Every figure through an SRAM rests on its typical-only Liberty view.
+* The lane keeps +1.2 ps of hold at FF alone, and the top +3.9 ps.
