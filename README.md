@@ -8,7 +8,7 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
 
 Release 1.0 is commit e56b94a, the commit of the release run (run 031): one `make signoff` from a clean checkout, with `build/` empty.
 
-**The design is not signed off.** In that run `rqd_lane` and `rqd_decider` give SIGNOFF PASS, and `rqd_top` gives SIGNOFF FAIL on one item: sign-off's routing check finds three Rect Only markers on M7 at the `clk` pin, where the clock trunk's 160 nm wire meets a 32 nm pin. Every other item of the top passes (27 passed), setup and hold among them. Flat timing across the levels, one of the project's own checks, fails on hold at FF (below). The clock pin is now as wide as the trunk's wire (commit 5474c47). The top built again on that commit (run 032) ended its detailed routing and timing ECO without router violations, but its electrical ECO stopped: no buffer size brought the slew on one scan-enable net of a crossbar FIFO under the 304 ps mark (FLW-0969), so that build has no final database either. The release therefore carries the miss, listed in `signoff/pending`.
+**The design is not signed off.** In that run `rqd_lane` and `rqd_decider` give SIGNOFF PASS, and `rqd_top` gives SIGNOFF FAIL on one item: sign-off's routing check finds three Rect Only markers on M7 at the `clk` pin, where the clock trunk's 160 nm wire meets a 32 nm pin. Every other item of the top passes (27 passed), setup and hold among them. Flat timing across the levels, one of the project's own checks, fails on hold at FF (below). The clock pin is now as wide as the trunk's wire (commit 5474c47). The top built again on that commit (run 032) ended its detailed routing and timing ECO without router violations, but its electrical ECO stopped: no buffer size brought the slew on one scan-enable net of a crossbar FIFO under the 304 ps mark (FLW-0969), so that build has no final database either. The release therefore carries these misses; the routing markers are listed in `signoff/pending` from the commit after it.
 
 The release contains the RTL (frozen at d096b64), the testbench and reference model, the constraints of both modes, the flow scripts of every level (synthesis, scan, floorplan, power grid, placement, H-tree and clock tree, routing, ECO), the sign-off configurations and the project's own checks. `make signoff` rebuilds every database, and `make handoff` and `make budgets` write the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode, budgets, the top's clock arrivals and tap report), listed in the integration notes (Sensa-RQD integration notes, Hand-off views).
 
