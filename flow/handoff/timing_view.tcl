@@ -37,3 +37,24 @@ read_sdc $stripped
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+
+# Output pins without capacitance
+# The model's arc to an output is indexed by the load outside the level and already holds
+# the level's own wire to the pin: rqd_lane alone at FF with 4 fF on upd_data[21] reads
+# 176.7 ps, and its table at 4 fF 176.6 ps. The model also gives that pin a capacitance of
+# 11.0 fF, which the timer adds to the outside load at the top (13.2 fF in place of 2.3), so
+# every output arc counted the level's wire twice: at FF the top read hold from that pin
+# into the arbiter 20.9 ps better than flat timing did (+7.0 against -13.9 ps, release run
+# 031). With the output pins at 0 fF it read -11.1 ps on the same database.
+set file [open $out/${name}_$corner.lib]
+set text [read $file]
+close $file
+set outputs [regexp -all {direction : output;} $text]
+set zeroed [regsub -all {(direction : output;\s*capacitance : )[-+0-9.eE]+} $text {\10.0000} text]
+if {$outputs == 0 || $zeroed != $outputs} {
+  error "timing view: $zeroed of $outputs output pins of $name given 0 fF"
+}
+set file [open $out/${name}_$corner.lib w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 1011 "timing view: $outputs output pins of $name at 0 fF"

@@ -19,11 +19,10 @@ global_route -start_incremental
 # violators come from the extracted timing: a buffer that drives a pin over the slew limit
 # is swapped for the smallest larger buffer that brings every load of its net 5% below the
 # limit with the net's extracted parasitics. Any other driver stops the round.
-sta::with_output_to_variable text { report_check_types -max_slew -violators }
-set pins {}
-foreach {- pin limit} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
-  dict set pins $pin [expr {0.95 * $limit}]
-}
+# Each net is taken once, with the lowest limit of its pins, and left as it is when an earlier
+# swap already brought it under (run 032 stopped on a third pin of a net whose driver had been
+# swapped twice and stood at 291.5 ps). A swap loads the net ahead of the driver more, so the
+# check runs again until no pin is over, at most three times.
 proc worst_load_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -31,32 +30,51 @@ proc worst_load_slew {net} {
   }
   return $worst
 }
+set buffers {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set swapped 0
-dict for {pin limit} $pins {
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  set inst [get_cells -of_objects $driver]
-  set master [get_property $inst ref_name]
-  if {![regexp {^BUFx(\w+)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
-    utl::error FLW 968 "eco: electrical, $pin over the slew limit behind $master, which is no buffer"
+for {set pass 1} {1} {incr pass} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set nets {}
+  foreach {- pin limit} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set limit [expr {0.95 * $limit}]
+    if {![dict exists $nets $net] || $limit < [lindex [dict get $nets $net] 1]} {
+      dict set nets $net [list $pin $limit]
+    }
   }
-  set fixed 0
-  foreach candidate {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
-    if {[lsearch -exact {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} BUFx$drive] >= [lsearch -exact {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} $candidate]} {
+  if {[dict size $nets] == 0} {
+    break
+  }
+  if {$pass > 3} {
+    utl::error FLW 1012 "eco: electrical, [dict size $nets] nets still over the slew limit after three passes"
+  }
+  dict for {name entry} $nets {
+    lassign $entry pin limit
+    set net [get_nets $name]
+    if {[worst_load_slew $net] <= $limit} {
       continue
     }
-    replace_cell $inst ${candidate}_ASAP7_75t_$flavour
-    if {[worst_load_slew $net] <= $limit} {
-      set fixed 1
-      break
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^BUFx(\w+)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+      utl::error FLW 968 "eco: electrical, $pin over the slew limit behind $master, which is no buffer"
     }
+    set fixed 0
+    foreach candidate [lrange $buffers [expr {[lsearch -exact $buffers BUFx$drive] + 1}] end] {
+      replace_cell $inst ${candidate}_ASAP7_75t_$flavour
+      if {[worst_load_slew $net] <= $limit} {
+        set fixed 1
+        break
+      }
+    }
+    if {!$fixed} {
+      utl::error FLW 969 "eco: electrical, no buffer brings $pin under [format %.0f $limit] ps"
+    }
+    utl::info FLW 970 [format "eco: electrical, pass %d, %s %s to %s, worst load slew %.1f ps" \
+      $pass [get_full_name $inst] $master [get_property $inst ref_name] [worst_load_slew $net]]
+    incr swapped
   }
-  if {!$fixed} {
-    utl::error FLW 969 "eco: electrical, no buffer brings $pin under [format %.0f $limit] ps"
-  }
-  utl::info FLW 970 [format "eco: electrical, %s %s to %s, worst load slew %.1f ps" \
-    [get_full_name $inst] $master [get_property $inst ref_name] [worst_load_slew $net]]
-  incr swapped
 }
 utl::info FLW 971 [format "eco: electrical, %d drivers swapped; setup %.1f ps at SS, hold %.1f ps at FF" \
   $swapped [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
