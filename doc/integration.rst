@@ -242,6 +242,12 @@ The session extracts the routed layout with ``extract_parasitics`` and the platf
 
 The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read with no mode set, so ``scan_en`` stays free and the model holds the arcs of both modes. In ``func`` the case analysis would remove the setup and hold arcs of ``scan_en``, which the top needs in shift mode. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
 
+Every output pin of a written model is given 0 fF. ``write_timing_model`` indexes an output's arcs by the load outside the level, with the level's own wire to the pin already inside the arc (``rqd_lane`` alone at FF reads 176.7 ps to ``upd_data[21]`` with 4 fF on the port, and its table at 4 fF 176.6 ps), and it also gives the pin a capacitance (11.0 fF there) that the timer adds to the net's load at the top. The top then counted the lane's wire twice on every output arc: on release run 031's databases the top read hold from ``u_lane3/upd_data[21]`` into the arbiter at +7.0 ps, flat timing at -13.9 ps, and the same top with the pins at 0 fF at -11.1 ps. Input pins keep their capacitance, which is the load that a driver at the top sees.
+
+The clock-to-output tables are measured in the same session and written over the model's. The model's single arc lies near the level's late arrival or above it: for ``upd_data[13]`` at FF and 7.1 fF its table reads 219.9 ps, where the lane alone without derates reads 206.8 ps early and 214.3 ps late, so a top with those views read hold from the lane 11.5 ps better than flat timing did (run 033). For each output, each edge and each load of the table, the session sets the load, reads the parasitics again (the timer keeps them as reduced with the loads of the moment they were read, so a load set afterwards changes nothing), and takes the arrival from the clock and the slew at the pin, without derates: the early ones in the fast view, which the top's hold reads, and the late ones in the slow and typical views, which its setup reads. The top's own 5% derate then applies to these arcs as flat timing applies it to each cell. The fast view therefore reads setup with early arcs and the slow view hold with late ones; flat timing stays the check for both. The setup and hold arcs of the inputs are the model's own and are not measured.
+
+The views are written with the transition that the top gives each partition's clock pin, since an ideal edge makes the partition's first clock buffer faster than it is behind the top's tap (21.4 against 24.7 ps at FF in a lane): 24, 16.5 and 12.5 ps at a lane's pin and 12.7, 8.4 and 6.3 ps at the decider's (SS, TT, FF), read at those pins in run 033. A chip that gives these pins a slower edge sees the partitions' clock-to-output later than the views say. The top's own view is written with an ideal edge at ``clk`` and ``ring_clk``.
+
 The top's views are written with the partitions' hand-off Liberty of the same corner (``TOP_HANDOFF_VIEWS``), so they are estimates as well. The clock arrival files are written the same way, one session a corner, from the top's routed database and its extracted parasitics; they list the mean, earliest and latest arrival over the top's own registers and the register nearest the mean. The tap report is ``make top-tap-report`` on the same database.
 
 Constraints and budgets

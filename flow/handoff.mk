@@ -23,11 +23,20 @@ handoff_session = mkdir -p $(HANDOFF)/$(1)/logs && \
 	$(5) HANDOFF_NAME=$(1) HANDOFF_ODB=$(2) HANDOFF_OUT=$(abspath $(HANDOFF)/$(1)) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -no_splash -exit -threads 2 $(HANDOFF_SCRIPTS)/$(3) > $(HANDOFF)/$(1)/logs/$(4).log 2>&1
 
+# Transition at a partition's clock pin as the top delivers it (ps), by corner: the
+# lanes' pins read 23.6 to 24.2 ps at SS, 16.4 to 17.1 at TT and 12.1 to 13.4 at FF in
+# run 033, the decider's 12.7, 8.4 and 6.5. The timing views are written with it. The top's
+# own view assumes none, since the chip's driver is not known.
+handoff_clock_transition_rqd_lane = $(patsubst $(1):%,%,$(filter $(1):%,slow:24 typical:16.5 fast:12.5))
+handoff_clock_transition_rqd_decider = $(patsubst $(1):%,%,$(filter $(1):%,slow:12.7 typical:8.4 fast:6.3))
+handoff_clock_transition_rqd_top =
+
 # $(1) level, $(2) routed database, $(3) corner
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef &: $(2) $(HANDOFF)/$(1)/logs/source $(call handoff_libs_$(1),$(3)) constraints/$(1).sdc \
-		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/corner_libraries.tcl
+		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/corner_libraries.tcl $(RQD_ROOT)/flow/handoff.mk
 	$$(call handoff_session,$(1),$(2),timing_view.tcl,$(3),HANDOFF_CORNER=$(3) HANDOFF_EXTRACTION=$(HANDOFF_EXTRACTION) \
+		HANDOFF_CLOCK_TRANSITION='$(call handoff_clock_transition_$(1),$(3))' \
 		HANDOFF_SDC=$(RQD_ROOT)/constraints/$(1).sdc HANDOFF_LIBS='$(abspath $(call handoff_libs_$(1),$(3)))') \
 		|| { rm -f $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef; exit 1; }
 endef
