@@ -98,6 +98,8 @@ The run prints one row for each session: worst setup slack, total negative setup
 
 Drivers without a load, such as unused SRAM outputs and the tree's dummy loads, have no parasitics and are not counted. The worst ten setup and hold paths of each session are written to ``setup.rpt`` and ``hold.rpt`` under ``build/checks/flat/TOP/CORNER_MODE/``, beside ``unannotated.txt``, and the table to ``summary.txt``.
 
+A net that crosses a partition's edge has a piece in the partition's SPEF and a piece in the top's, and the flat session keeps only one of them: on run 033's databases the lane's output buffer ``u_lane1/output626`` drove 7.1 fF in the flat session, the top's piece of its net alone, while the lane's own piece (from the buffer to the pin) was left out. Where that piece is long (11.0 fF on the lane's ``upd_data[21]``), the flat session reads the lane's output earlier than it is, which is pessimistic for hold and optimistic for setup on those paths. The sign-off of the top reads the whole net, the partition's piece inside the timing view's arcs. On run 033's databases, a session that timed the top as sign-off does, with the partitions' views as now written (measured clock-to-output tables, see the timing views in the integration notes), read -6.3 ps on the worst hold path into the arbiter, and the flat session -8.0 ps. This has not been mended in the script.
+
 The partitions' SDC files hold no path exception, so the top's SDC alone constrains the flat design. A partition that gains one must have it repeated for the flat run. The SRAM paths rest on the typical view and are estimates.
 
 ``make flat-timing-selftest`` runs the lane alone on two faulty inputs, and each run must fail for its own reason. In the first the fast corner's SPEF is missing. In the second the first scan flop of a copy of the lane's netlist (``busy``) has its clock pin left open, which leaves every slack positive and is found only as a register without a clock.

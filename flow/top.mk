@@ -203,11 +203,15 @@ top-eco: top-partition-insertion
 # trunk's nets beside the changed ones routed again under their own rule. Its router runs
 # on eight threads.
 ECO_TAP_SPREAD ?= 8
+# Loads under this hold slack at FF (ps), extracted, get a delay buffer where their setup
+# slack at SS is at least ECO_FINAL_SETUP_ROOM (ps).
+ECO_FINAL_HOLD_MARGIN ?= 5
+ECO_FINAL_SETUP_ROOM ?= 40
 top-eco-electrical: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 top-eco-electrical: TOP_CORES = 8
 top-eco-electrical:
 	$(TOP_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco_electrical \
-	  ECO_TAP_SPREAD=$(ECO_TAP_SPREAD)
+	  ECO_TAP_SPREAD=$(ECO_TAP_SPREAD) ECO_FINAL_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) ECO_FINAL_SETUP_ROOM=$(ECO_FINAL_SETUP_ROOM)
 	$(top_after_eco)
 
 # Routing ECO for named nets (eco_nets.tcl): ECO_NETS lose their wires and are routed

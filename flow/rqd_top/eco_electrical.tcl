@@ -179,6 +179,54 @@ if {$removed + $inserted > 0} {
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 }
 
+# Hold on the extracted database
+# The timing ECO repairs hold on placement estimates for what it changes, and the routed
+# result read +1.1 ps at FF (run 033); flat timing reads a lane's outputs a little earlier
+# than the top's sign-off does (-8.0 against -6.3 ps on one path with the measured views,
+# run 033). Loads whose hold slack at FF stays under ECO_FINAL_HOLD_MARGIN with extracted
+# wires get one delay buffer for each net, right ahead of them and placed at their centre,
+# where every one of them has ECO_FINAL_SETUP_ROOM of setup slack to give.
+set hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
+set setup_room $::env(ECO_FINAL_SETUP_ROOM)
+set groups {}
+set short 0
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set pin_name [get_full_name $pin]
+  if {[get_property $pin slack_max] < $setup_room} {
+    utl::warn FLW 1014 [format "eco: electrical, %s at %.1f ps hold has %.1f ps of setup, left as it is" \
+      $pin_name [get_property $end slack] [get_property $pin slack_max]]
+    incr short
+    continue
+  }
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set hold_buffers 0
+set hold_master BUFx2_ASAP7_75t_R
+dict for {net loads} $groups {
+  set xs 0
+  set ys 0
+  foreach load $loads {
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$xs / [llength $loads] / $micron}]
+  set y [expr {$ys / [llength $loads] / $micron}]
+  incr hold_buffers
+  insert_buffer -buffer_cell $hold_master -net [get_nets $net] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_hold_$hold_buffers -net_name eco_hold_${hold_buffers}_net
+}
+if {$hold_buffers > 0} {
+  refresh_parasitics
+}
+utl::info FLW 1015 [format "eco: electrical, %d delay buffers ahead of loads under %.1f ps hold at FF, %d left for setup; hold %.1f ps at FF, setup %.1f ps at SS with new nets estimated" \
+  $hold_buffers $hold_margin $short [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
+
 # Only new and resized cells move.
 legalise_changed $before
 
