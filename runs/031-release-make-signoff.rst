@@ -55,9 +55,10 @@ ECO). Its electrical ECO then stopped::
     [INFO FLW-0970] eco: electrical, place8282 BUFx10_ASAP7_75t_L to BUFx12_ASAP7_75t_L, worst load slew 291.5 ps
     [ERROR FLW-0969] eco: electrical, no buffer brings g_lane_path[2].u_slice.g_entry[0].word[0]$_DFF_P_/SE under 304 ps
 
-The round only resizes the driver of a pin over its mark; a scan-enable net whose loads are
-spread over a slice's FIFO needs its loads split. Run 032 therefore has no final database
-and was not signed off.
+Run 032 therefore has no final database and was not signed off. (The reading first given
+here, that such a net needs its loads split, was wrong: the round had swapped the same
+net's driver twice for two of its pins and then stopped on a third pin that was already
+under the mark; see runs 033 to 035.)
 
 Sign-off's routing check on the final database::
 

@@ -67,3 +67,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031,rqd_top,global route,15.5,0.0,6.6,0,,,
 031,rqd_top,ECO and GDS,6.7,0.0,3.9,0,3,4757.0,31552
 032,rqd_top,timing ECO,4.1,,0.3,0,0,,
+033,rqd_top,global route,13.4,0.0,3.0,0,,,
+033,rqd_top,ECO and GDS,2.2,0.0,1.1,0,0,4760.9,31712
+034,rqd_lane,GDS,19.4,0.0,1.2,0,0,3627.0,26377
+034,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
+034,rqd_top,ECO and GDS,2.2,0.0,1.1,0,0,4760.9,31712

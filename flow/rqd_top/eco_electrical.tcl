@@ -227,7 +227,11 @@ if {$hold_buffers > 0} {
 utl::info FLW 1015 [format "eco: electrical, %d delay buffers ahead of loads under %.1f ps hold at FF, %d left for setup; hold %.1f ps at FF, setup %.1f ps at SS with new nets estimated" \
   $hold_buffers $hold_margin $short [sta::worst_slack -min -corner fast] [sta::worst_slack -max -corner slow]]
 
-# Only new and resized cells move.
+# Only new and resized cells move. The hold buffers keep a site free on each side, so that
+# the router finds access to the pins beside them.
+if {$hold_buffers > 0} {
+  set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+}
 legalise_changed $before
 
 # Nets on new, resized or moved cells, and nets that gained or lost a pin, lose their wires.
@@ -320,8 +324,70 @@ foreach name {M6 M7} {
   set layer_rule [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer $name]]
   $layer_rule setSpacing [$layer_rule getWidth]
 }
+# The router can stop with DRT-1231 on a pin that its access analysis finds blocked once new
+# cells stand beside it (run 035: u_arbiter.g_buffer[2].g_entry[2].word[21]'s D pin, one
+# of the loads behind a new hold buffer). The pins it names are read from this round's log;
+# the wires of every net on their cells and on the cells within 2 um of them are taken out
+# and the route is run again, at most three times.
+proc access_failures {} {
+  set file [open $::env(LOG_DIR)/6_0_eco_electrical.log]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins [string map {\\ {}} $name]
+  }
+  return [lsort -unique $pins]
+}
+proc clear_around {pins} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 1016 "eco: electrical, no pin $name to clear around"
+    }
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+        continue
+      }
+      foreach it [$inst getITerms] {
+        set net [$it getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+  }
+  return $cleared
+}
 if {[dict size $touched] > 0} {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_electrical_drc.rpt
+  set seen {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_electrical_drc.rpt} message]} {
+      break
+    }
+    set pins [access_failures]
+    set new {}
+    foreach pin $pins {
+      if {$pin ni $seen} {
+        lappend new $pin
+      }
+    }
+    if {$attempt >= 3 || ![llength $new]} {
+      error $message
+    }
+    lappend seen {*}$new
+    utl::warn FLW 1017 "eco: electrical, route $attempt stopped on [llength $new] pins without access ([join $new {, }]); [clear_around $new] wires taken out around them"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
