@@ -180,3 +180,49 @@ The round now keeps a free site on each side of its hold buffers, and, should th
 stop so again, takes the wires out around the pins it names and routes again (at most three
 times). The second try with padding on every BUFx2_ASAP7_75t_R failed the placement check
 (684 existing buffers abut their neighbours), so the padding is on the new buffers alone.
+
+With that, the round routed its 27 nets (10 of them trunk nets beside the changed ones,
+under the trunk's 160 nm spacing) to 0 violations. Final figures of the flow, extracted:
+setup +12.7 ps at SS, hold +3.8 ps at FF.
+
+``signoff run signoff/rqd_top.toml`` (without ``--record``) on that database, with the
+partitions' views of commit 8eef386::
+
+    SIGNOFF PASS rqd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================== ===========================
+figure                         rqd_top, run 035
+============================== ===========================
+setup, SS, func                +12.7 ps (shift +5,433.0 ps)
+hold, FF, func and shift       +3.8 ps (SS +18.6 ps)
+clock skew, port skew          55.9 ps, 15.9 ps
+static drop, VDD and VSS       0.99%, 0.33% (at most 2%)
+cells, cell area               31,829, 4,778.6 um2
+wire length, router violations 322,051 um, 0
+DRC, LVS                       pass, pass
+============================== ===========================
+
+The worst setup path is now ``feed0_valid`` into ``u_gate_control.hold[15]`` and the worst
+hold path inside the top's own slices (``g_lane_path[2].u_slice``), no longer a lane's
+output. Own checks on that database:
+
+======================================= ==========================================================
+check                                   result
+======================================= ==========================================================
+flat timing (flow's SPEF)               PASS: setup +2.5 ps at SS, hold +1.2 ps at FF, func and
+                                        shift, 51,829 endpoints, every net annotated
+tap report                              spread 14.2 / 10.7 / 9.2 ps at SS / TT / FF (estimate)
+hold buffers, SLVT                      1.68%, 13.42% of the top's cells
+======================================= ==========================================================
+
+Flat setup (+2.5 ps) now reads 10.2 ps under the top's sign-off, where the views lean to the
+safe side (the flat session drops the lanes' piece of each crossing net), and flat hold
+(+1.2 ps) 2.6 ps under it. The partitions keep +1.2 ps (lane) and +8.7 ps (decider) of hold
+at FF alone, and their inside paths read the same flat, so they keep no margin for flat
+analysis beyond that; the top's last round keeps 5 ps on its own reading for the crossing
+paths.
+
+Run 035 is a build in the working tree and no ``make signoff``: the design is signed off
+only when one ``make signoff`` from a clean checkout of one commit gives these verdicts at
+every level. Reset, scan, idle power and the clock-across-levels figures were not run on
+run 035's database.

@@ -10,7 +10,7 @@ Release 1.0 is commit e56b94a, the commit of the release run (run 031): one `mak
 
 **The design is not signed off.** In that run `rqd_lane` and `rqd_decider` give SIGNOFF PASS, and `rqd_top` gives SIGNOFF FAIL on one item: sign-off's routing check finds three Rect Only markers on M7 at the `clk` pin, where the clock trunk's 160 nm wire meets a 32 nm pin. Every other item of the top passes (27 passed), setup and hold among them. Flat timing across the levels, one of the project's own checks, fails on hold at FF (below). The release carries these misses.
 
-Since the release (runs 032 to 035, runs/033-partition-views-and-flat-hold.rst): the `clk` pin is as wide as the trunk's wire, and sign-off's routing check then finds nothing at the top (runs 033 and 034). A second `make signoff` from a clean checkout (run 034, commit 7d7b661) gave SIGNOFF PASS at both partitions and SIGNOFF FAIL at the top only on the stale routing row in `signoff/pending`, and flat timing failed again (setup -0.2 ps at SS, hold -8.0 ps at FF). The cause of the flat misses is in the partitions' timing views, which `write_timing_model` wrote with each output's wire counted twice and with one arc near the late arrival, so that the top's sign-off read a lane's outputs 10 to 20 ps later than they are. The views are now written with output pins at 0 fF, clock-to-output tables measured early (fast view) and late (slow and typical views), and the clock pin's transition; the electrical ECO closes the last hold on the extracted top with a margin. No `make signoff` has run on those commits yet.
+Since the release (runs 032 to 035, runs/033-partition-views-and-flat-hold.rst): the `clk` pin is as wide as the trunk's wire, and sign-off's routing check then finds nothing at the top (runs 033 and 034). A second `make signoff` from a clean checkout (run 034, commit 7d7b661) gave SIGNOFF PASS at both partitions and SIGNOFF FAIL at the top only on the stale routing row in `signoff/pending`, and flat timing failed again (setup -0.2 ps at SS, hold -8.0 ps at FF). The cause of the flat misses is in the partitions' timing views, which `write_timing_model` wrote with each output's wire counted twice and with one arc near the late arrival, so that the top's sign-off read a lane's outputs 10 to 20 ps later than they are. The views are now written with output pins at 0 fF, clock-to-output tables measured early (fast view) and late (slow and typical views), and the clock pin's transition; the electrical ECO closes the last hold on the extracted top with a margin. On those views the top built again in the working tree (run 035, commit 35cb6be's scripts, the partitions of the release) gives SIGNOFF PASS (30 passed; setup +12.7 ps at SS, hold +3.8 ps at FF) and flat timing passes (setup +2.5 ps, hold +1.2 ps). No `make signoff` from a clean checkout has run on those commits yet, so the design stays not signed off until one does.
 
 The release contains the RTL (frozen at d096b64), the testbench and reference model, the constraints of both modes, the flow scripts of every level (synthesis, scan, floorplan, power grid, placement, H-tree and clock tree, routing, ECO), the sign-off configurations and the project's own checks. `make signoff` rebuilds every database, and `make handoff` and `make budgets` write the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode, budgets, the top's clock arrivals and tap report), listed in the integration notes (Sensa-RQD integration notes, Hand-off views).
 
@@ -52,7 +52,7 @@ The project's own checks in the release run: the four-state reset simulation pas
 * The tree builder does not balance a gated branch against the registers beside it, so delay buffers balance the top's trees after it. They balance at SS, and some skew returns at FF.
 * Flat timing fails in the release run (hold -13.9 ps at FF) and in run 034 (setup -0.2 ps at SS, hold -8.0 ps at FF), on the lanes' outputs into the arbiter, while the top's sign-off read +3.9 and +1.1 ps there through views that counted a lane's output wire twice and gave one late arc. The views are mended since commit 8eef386; the flat session itself keeps only the top's piece of a net that crosses a partition's edge, which reads those outputs a little early (checks, Flat timing across levels).
 * The static drop figures hold every M9 strap at the supply; the drop from the chip's bumps to M9 is not included (integration notes, Power).
-* The electrical ECO's wider trunk spacing (160 nm for trunk nets routed beside kept ones) has not been exercised: in run 031 the round changed no net.
+* The electrical ECO's wider trunk spacing (160 nm for trunk nets routed beside kept ones) was exercised once, in run 035 (10 trunk nets), whose database passed sign-off's routing check; no clean `make signoff` has run it yet.
 * The lock comparison has nothing to compare in a clone that stands alone; `signoff lock` in the working repository passes.
 
 ## Tools
