@@ -286,7 +286,7 @@ Open items
 ----------
 
 * The top is not signed off. Release run 031 fails sign-off's routing check on three Rect Only markers on M7 at the ``clk`` pin, where the trunk's 160 nm wire meets the 32 nm pin. The pin is 160 nm wide from commit 5474c47; a build on that commit (run 032) routed without router violations, and its electrical ECO stopped on a scan-enable net that resizing cannot bring under the slew mark. The ``clk`` pin in the hand-off LEF of the release is the 32 nm one.
-* Flat timing across the levels fails on hold at FF by 13.9 ps (153 endpoints, the lanes' ``upd_data`` registers into the arbiter's write-gated words), where the top's sign-off on the lanes' timing models reads +3.9 ps. Chip-level timing on the hand-off models will read the optimistic figure until this is closed.
+* The release's views (run 031) counted each output's wire twice and gave one late clock-to-output arc, so chip-level timing on them reads a lane's outputs 10 to 20 ps late, which is optimistic for hold; flat timing failed hold at FF by 13.9 ps there. Views written since commit 8eef386 measure those arcs (Hand-off views above); the top built on them (run 035) passes flat timing, but no release has been made from them yet.
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
 * The lane keeps +1.2 ps of hold at FF alone, and the top +3.9 ps.
