@@ -107,7 +107,20 @@ The partitions' SDC files hold no path exception, so the top's SDC alone constra
 Runs so far
 ~~~~~~~~~~~
 
-The whole design was timed flat on the sign-off outputs of all three levels (lane run 104, decider run 019, top run 020 after its ECO), about 75 s a session:
+Run 036 (``make signoff`` from a clean checkout of ca2751f) timed the whole design flat on the final databases of all three levels with the flow's SPEF:
+
+======== ======== ============= ============ ========== ============= ============
+corner   mode     setup         hold         endpoints  failing setup failing hold
+======== ======== ============= ============ ========== ============= ============
+slow     func     2.5 ps        21.3 ps      51,829     0             0
+slow     shift    5,422.8 ps    21.3 ps      51,829     0             0
+fast     func     191.1 ps      1.2 ps       51,829     0             0
+fast     shift    5,611.4 ps    1.2 ps       51,829     0             0
+======== ======== ============= ============ ========== ============= ============
+
+No loaded net lacked parasitics and every register had a clock (``FLAT TIMING PASS``). Both self-tests failed for their own reasons in the same run. The margins are thin; the worst hold is the lane's own path, which reads +1.2 ps at FF alone too.
+
+Earlier, the whole design was timed flat on the sign-off outputs of all three levels (lane run 104, decider run 019, top run 020 after its ECO), about 75 s a session:
 
 ======== ======== ============= ============ ========== ============= ============
 corner   mode     setup         hold         endpoints  failing setup failing hold
@@ -170,7 +183,7 @@ SLVT           cells whose master ends in ``_ASAP7_75t_SL``, over the     at mos
                standard cells
 ============== ========================================================== ===================================
 
-OpenROAD names every buffer that its hold repair inserts ``hold`` followed by a number, and the script goes by that name. Hold repair is complete only once a database is routed, so on a database without routing the hold figure fails, and so does the utilisation of a level that has a limit. The top has no final database yet, so its placed database is the default. Its utilisation counts the partitions as macros and is printed for information only.
+OpenROAD names every buffer that its hold repair inserts ``hold`` followed by a number, and the script goes by that name. Hold repair is complete only once a database is routed, so on a database without routing the hold figure fails, and so does the utilisation of a level that has a limit. For the top the placed database is the default; ``make signoff`` names each level's final database. Its utilisation counts the partitions as macros and is printed for information only.
 
 ``make figures-selftest`` first runs the script on a copy of the lane that passes, then spoils three further copies: the core is cut down until the cells fill 65% of it, cells are renamed as hold buffers until they hold 12% of the area, and RVT and LVT cells are swapped for their SLVT twins until 35% of the cells are SLVT. Each copy must fail on its own figure, and a missing database must fail as well.
 
@@ -202,7 +215,7 @@ The figures are estimates, because the tap report is made on the top's clock tre
 Figure results
 ~~~~~~~~~~~~~~
 
-The figures below were measured in release run 031 on the final routed databases of the lane, the decider and the top, with the top's tap reports made on its final database and SPEF.
+The figures below were measured in run 036 (``make signoff`` from a clean checkout of ca2751f) on the final routed databases of the lane, the decider and the top, with the top's tap reports made on its final database and SPEF.
 
 ============== ===================== ============================================ ========
 figure         database              measured                                     result
@@ -210,17 +223,17 @@ figure         database              measured                                   
 utilisation    lane                  53.71% (3,627.0 um2 cells, 1,685.4 um2       PASS
                                      SRAMs, 9,891.1 um2 core)
 utilisation    decider               60.02% (2,918.5 um2 cells, 4,862.5 um2 core) PASS
-utilisation    top                   84.07%, partitions counted as macros         no limit
+utilisation    top                   84.10%, partitions counted as macros         no limit
 hold buffers   lane                  0.84% (419 buffers, 30.5 um2)                PASS
 hold buffers   decider               1.30% (520 buffers, 37.9 um2)                PASS
-hold buffers   top                   1.31% (854 buffers, 62.3 um2)                PASS
+hold buffers   top                   1.68% (1,070 buffers, 80.4 um2)              PASS
 SLVT           lane                  3.14% (827 of 26,377 cells)                  PASS
 SLVT           decider               10.57% (2,414 of 22,840 cells)               PASS
-SLVT           top                   12.90% (4,071 of 31,552 cells)               PASS
-idle power     all three             2.71% of the workload's power (estimate)     PASS
-tap spread     top, SS               4.4 ps (2.6 TT, 2.3 FF; estimate)            PASS
-core skew      all levels, SS        71.0 ps (70.4 TT, 73.6 FF; estimate)         PASS
-insertion      all levels, SS        533.7 ps (estimate)                          PASS
+SLVT           top                   13.42% (4,271 of 31,829 cells)               PASS
+idle power     all three             2.69% of the workload's power (estimate)     PASS
+tap spread     top, SS               14.2 ps (10.7 TT, 9.2 FF; estimate)          PASS
+core skew      all levels, SS        77.5 ps (51.3 TT, 53.1 FF; estimate)         PASS
+insertion      all levels, SS        561.5 ps (estimate)                          PASS
 ============== ===================== ============================================ ========
 
 Standard-cell power at the typical corner, over the 1,938 ns windows of the two runs:
@@ -228,26 +241,26 @@ Standard-cell power at the typical corner, over the 1,938 ns windows of the two 
 ============= =========== ========= ======== ========== ==============
 instance      level       workload  idle     idle share pins annotated
 ============= =========== ========= ======== ========== ==============
-``dut``       top         10.034 mW 1.709 mW 17.0%      100%
+``dut``       top         10.164 mW 1.696 mW 16.7%      100%
 ``u_lane0``   lane        12.630 mW 0.040 mW 0.3%       100%
 ``u_lane1``   lane        12.688 mW 0.040 mW 0.3%       100%
 ``u_lane2``   lane        12.669 mW 0.040 mW 0.3%       100%
 ``u_lane3``   lane        12.620 mW 0.041 mW 0.3%       100%
 ``u_decider`` decider     10.748 mW 0.067 mW 0.6%       100%
-whole top                 71.390 mW 1.937 mW 2.7%
+whole top                 71.520 mW 1.924 mW 2.7%
 ============= =========== ========= ======== ========== ==============
 
-While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024), and to 1.31% on the final outline.
+While the feed is quiet every partition's root gate stays closed, so the partitions draw leakage only. What is left is the top's own logic, which the root gates do not stop (the feed registers, the gate-enable registers, the reset and ring logic). Both runs pass on the netlists of all three levels. The top's hold buffers fell from 9.48% of its cell area in run 021 to 3.10% once the scan chains kept each clock group together (run 024), to 1.31% on the final outline (run 031), and to 1.68% with the hold round of the electrical ECO (run 036).
 
-The top's own registers spread over 71.0 ps at SS (462.7 to 533.7 ps in run 031's tap report), within the 100 ps target; in run 021 the core skew failed at every corner (135.0 ps at SS).
+The top's own registers spread over 62.0 ps at SS (484.0 to 546.0 ps in run 036's tap report), within the 100 ps target; in run 021 the core skew failed at every corner (135.0 ps at SS).
 
 =========================== ================================================================
 self-test                   result
 =========================== ================================================================
 ``figures-selftest`` area   each spoilt copy fails on its own figure, and a missing database
                             fails
-``figures-selftest`` power  the six root gates held open give 68.21% and the figure fails
-                            (run 031)
-``figures-clock-selftest``  the late tap gives a 33.7 ps spread and fails, and the missing
-                            decider fails (run 031)
+``figures-selftest`` power  the six root gates held open give 68.18% and the figure fails
+                            (run 036)
+``figures-clock-selftest``  the late tap gives a 44.1 ps spread and fails, and the missing
+                            decider fails (run 036)
 =========================== ================================================================

@@ -57,29 +57,29 @@ Every port delay of the block counts from the mean arrival of ``clk`` at the top
 ====== ================= ================== ====================== =======================
 corner ``clk`` mean (ps) ``clk`` range (ps) ``ring_clk`` mean (ps) ``ring_clk`` range (ps)
 ====== ================= ================== ====================== =======================
-SS     465.1             432.9 to 499.1     113.0                  111.5 to 114.5
-TT     343.7             318.3 to 380.2     81.8                   80.5 to 83.2
-FF     274.2             252.7 to 314.4     64.9                   63.7 to 66.3
+SS     481.0             452.9 to 508.8     114.2                  112.4 to 117.3
+TT     357.7             334.5 to 379.8     82.9                   81.1 to 85.4
+FF     286.8             266.1 to 312.2     65.8                   64.1 to 68.1
 ====== ================= ================== ====================== =======================
 
-The arrivals count from the clock pin and are measured over the top's own registers (5890 on ``clk``, 326 on ``ring_clk``) on the routed database with extracted parasitics.
+The arrivals count from the clock pin and are measured over the top's own registers (5890 on ``clk``, 326 on ``ring_clk``) on the routed database with extracted parasitics (run 036).
 
 The partitions' registers see the clock later than the top's, by their own tree behind each tap. The taps are balanced to each other by the H-tree (``flow/rqd_top/htree.tcl``) and its tap report:
 
 ==================== ===== ===== =====
 tap (arrival in ps)  SS    TT    FF
 ==================== ===== ===== =====
-``u_decider``        305.5 214.5 162.6
-``u_lane0``          309.2 217.1 164.6
-``u_lane1``          308.4 216.3 163.8
-``u_lane2``          308.8 217.0 164.9
-``u_lane3``          309.9 217.1 164.4
-``clk_tap_top``      271.3 192.4 147.5
-``clk_tap_free``     276.5 196.5 150.4
-partition tap spread 4.4   2.6   2.3
+``u_decider``        341.0 240.9 184.5
+``u_lane0``          354.1 250.1 192.1
+``u_lane1``          347.9 245.1 186.7
+``u_lane2``          350.7 247.4 190.1
+``u_lane3``          340.0 239.4 182.9
+``clk_tap_top``      292.2 208.5 160.4
+``clk_tap_free``     295.3 211.2 162.5
+partition tap spread 14.2  10.7  9.2
 ==================== ===== ===== =====
 
-The tap report is an estimate: it reads the partitions' own trees from their routed databases and the top's trunk from its extracted layout.
+The figures are run 036's. The tap report is an estimate: it reads the partitions' own trees from their routed databases and the top's trunk from its extracted layout.
 
 With that latency in place the budgets outside the block are:
 
@@ -151,9 +151,9 @@ level                   VDD   VSS   limit
 ======================= ===== ===== =====
 ``rqd_lane``            0.36% 0.37% 1%
 ``rqd_decider``         0.09% 0.11% 1%
-``rqd_top``             1.10% 0.32% 2%
-``rqd_lane`` and top    1.46% 0.70% 3%
-``rqd_decider`` and top 1.19% 0.43% 3%
+``rqd_top``             0.99% 0.33% 2%
+``rqd_lane`` and top    1.35% 0.70% 3%
+``rqd_decider`` and top 1.08% 0.44% 3%
 ======================= ===== ===== =====
 
 Each level's drop is sign-off's static analysis of that level at the typical corner. A partition's worst point and the top's need not lie above each other, so the sums are an upper bound.
@@ -207,28 +207,28 @@ Every port of a partition is registered inside it, and the top registers every s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of release run 031.
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036.
 
 =========================== ============== ===================================================== ============ =============== ===========
 file                        corner or mode contents                                              lane (bytes) decider (bytes) top (bytes)
 =========================== ============== ===================================================== ============ =============== ===========
-``LEVEL.gds``               all            GDS of the level, partitions' GDS included at the top 41,108,988   28,477,222      120,712,668
-``LEVEL.lef``               all            abstract: pins, obstructions and supply pins          326,687      191,133         1,003,274
-``LEVEL.v``                 all            netlist without fill, tap and decap cells             4,242,745    4,218,370       4,146,573
-``LEVEL.pg.v``              all            netlist with supply pins                              5,034,277    4,903,612       5,093,325
-``LEVEL_slow.lib``          SS             timing model                                          147,264      194,062         326,082
-``LEVEL_typical.lib``       TT             timing model                                          147,010      193,750         325,684
-``LEVEL_fast.lib``          FF             timing model                                          146,857      193,636         325,525
-``LEVEL_slow.spef``         SS             extracted parasitics                                  48,930,850   28,444,619      59,742,514
-``LEVEL_typical.spef``      TT             extracted parasitics                                  48,930,850   28,444,619      59,742,514
-``LEVEL_fast.spef``         FF             extracted parasitics                                  48,930,850   28,444,619      59,742,514
-``LEVEL_func.sdc``          func           constraints                                           62,578       104,863         345,114
-``LEVEL_shift.sdc``         shift          constraints                                           62,689       104,967         345,766
+``LEVEL.gds``               all            GDS of the level, partitions' GDS included at the top 41,108,988   28,477,222      121,014,536
+``LEVEL.lef``               all            abstract: pins, obstructions and supply pins          326,687      191,133         1,003,275
+``LEVEL.v``                 all            netlist without fill, tap and decap cells             4,242,745    4,218,370       4,184,902
+``LEVEL.pg.v``              all            netlist with supply pins                              5,034,277    4,903,612       5,139,964
+``LEVEL_slow.lib``          SS             timing model                                          147,484      194,177         327,001
+``LEVEL_typical.lib``       TT             timing model                                          147,231      193,800         326,717
+``LEVEL_fast.lib``          FF             timing model                                          147,082      193,682         326,482
+``LEVEL_slow.spef``         SS             extracted parasitics                                  48,930,848   28,444,617      60,085,293
+``LEVEL_typical.spef``      TT             extracted parasitics                                  48,930,848   28,444,617      60,085,293
+``LEVEL_fast.spef``         FF             extracted parasitics                                  48,930,848   28,444,617      60,085,293
+``LEVEL_func.sdc``          func           constraints                                           62,578       104,863         342,522
+``LEVEL_shift.sdc``         shift          constraints                                           62,689       104,967         343,174
 ``LEVEL_budgets.txt``       both           port budgets (partitions)                             29,708       48,088
-``LEVEL_clock_slow.txt``    SS             clock arrival at the top's registers                                               302
-``LEVEL_clock_typical.txt`` TT             clock arrival at the top's registers                                               295
-``LEVEL_clock_fast.txt``    FF             clock arrival at the top's registers                                               303
-``LEVEL_taps.txt``          all            tap report                                                                         3,763
+``LEVEL_clock_slow.txt``    SS             clock arrival at the top's registers                                               284
+``LEVEL_clock_typical.txt`` TT             clock arrival at the top's registers                                               298
+``LEVEL_clock_fast.txt``    FF             clock arrival at the top's registers                                               295
+``LEVEL_taps.txt``          all            tap report                                                                         3,798
 =========================== ============== ===================================================== ============ =============== ===========
 
 Every timing figure through an SRAM rests on its typical-only Liberty view, derated by 10%, so the lane's Liberty views and every top view that uses them (the top's Liberty, its tap report and its constraints' reference arrivals) are estimates. The SPEF files of a level are the same at every corner, since ASAP7 has one set of extraction rules.
@@ -285,8 +285,7 @@ The GDS is copied from beside the named database, so a level's target fails on a
 Open items
 ----------
 
-* The top is not signed off. Release run 031 fails sign-off's routing check on three Rect Only markers on M7 at the ``clk`` pin, where the trunk's 160 nm wire meets the 32 nm pin. The pin is 160 nm wide from commit 5474c47; a build on that commit (run 032) routed without router violations, and its electrical ECO stopped on a scan-enable net that resizing cannot bring under the slew mark. The ``clk`` pin in the hand-off LEF of the release is the 32 nm one.
-* The release's views (run 031) counted each output's wire twice and gave one late clock-to-output arc, so chip-level timing on them reads a lane's outputs 10 to 20 ps late, which is optimistic for hold; flat timing failed hold at FF by 13.9 ps there. Views written since commit 8eef386 measure those arcs (Hand-off views above); the top built on them (run 035) passes flat timing, but no release has been made from them yet.
+* Release 1.0 (run 031) carries views that counted each output's wire twice and gave one late clock-to-output arc, so chip-level timing on them reads a lane's outputs 10 to 20 ps late, which is optimistic for hold, and a ``clk`` pin 32 nm wide in its LEF. The views and the LEF of run 036 (commit ca2751f) are mended: the pin is 160 nm wide, and the views measure the clock-to-output arcs (Hand-off views above). Their input setup and hold arcs are the model's own and are not measured.
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
-* The lane keeps +1.2 ps of hold at FF alone, and the top +3.9 ps.
+* The lane keeps +1.2 ps of hold at FF alone, and the top +3.8 ps; flat timing across the levels keeps +2.5 ps of setup at SS and +1.2 ps of hold at FF (run 036).

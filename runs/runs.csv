@@ -74,3 +74,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 034,rqd_top,ECO and GDS,2.2,0.0,1.1,0,0,4760.9,31712
 035,rqd_top,global route,-4.6,-4.6,4.6,0,,,
 035,rqd_top,ECO and GDS,12.7,0.0,3.8,0,0,4778.6,31829
+036,rqd_lane,GDS,19.4,0.0,1.2,0,0,3627.0,26377
+036,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
+036,rqd_top,ECO and GDS,12.7,0.0,3.8,0,0,4778.6,31829

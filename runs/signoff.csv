@@ -44,16 +44,16 @@ rqd_top,bench_idle_start_ns,5542.8
 rqd_top,bench_lane_messages_per_cycle,1
 rqd_top,bench_workload_end_ns,7859.4
 rqd_top,bench_workload_start_ns,5921
-rqd_top,cell_area_um2,4756.97
+rqd_top,cell_area_um2,4778.64
 rqd_top,core_area_um2,60103.4
 rqd_top,die_area_um2,60103.4
 rqd_top,excepted_endpoints,736
 rqd_top,exceptions,8
-rqd_top,hold_slack_ns,0.003874
+rqd_top,hold_slack_ns,0.003848
 rqd_top,max_delays_ns,10.9697
 rqd_top,period_ns,0.969697
-rqd_top,power_mw,169.233
-rqd_top,setup_slack_ns,0.006674
+rqd_top,power_mw,169.266
+rqd_top,setup_slack_ns,0.012691
 rqd_top,synth_cells,27916
 rqd_top,timed_endpoints,25978
-rqd_top,wire_length_um,322094
+rqd_top,wire_length_um,322051
