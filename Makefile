@@ -7,12 +7,13 @@ THREADS ?= 4
 BUILD := build
 
 help:
-	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-backend | handoff | budgets | xreset | scan-shift | flat-timing | figures | figures-power | figures-clock | signoff"
+	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-backend | eco | handoff | budgets | xreset | scan-shift | flat-timing | figures | figures-power | figures-clock | signoff"
 
 include tb/bench.mk
 include model/model.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/ci.mk
 include checks/checks.mk
 include flow/backend.mk

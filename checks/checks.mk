@@ -3,9 +3,11 @@
 CHECKS_BUILD := $(BUILD)/checks
 
 # reset: word-level RTL, then the synthesised netlists with the kit's cell models
+# XRESET_RTL_FILES replace the RTL files of their names and XRESET_TOP_NETLIST the top's
+# netlist (the ECO's).
 xreset:
-	checks/xreset/xreset.sh rtl $(CHECKS_BUILD)/xreset/rtl
-	checks/xreset/xreset.sh netlist $(CHECKS_BUILD)/xreset/netlist
+	checks/xreset/xreset.sh rtl $(CHECKS_BUILD)/xreset/rtl $(XRESET_RTL_FILES)
+	XRESET_TOP_NETLIST=$(XRESET_TOP_NETLIST) checks/xreset/xreset.sh netlist $(CHECKS_BUILD)/xreset/netlist
 
 # The reset of resync_wait is removed from a copy of the replay control, so feed_resync
 # stays X after reset and the check must fail.

@@ -107,7 +107,7 @@ E0+4 to E0+131  the lanes clear their SRAMs, one word a cycle
 E0+133          the first feed message that is accepted; earlier ones are dropped and counted
 =============== ==============================================================
 
-Order entry must take every ``rst_n`` low as cancelling all its grants and grant its free slots again from E0+3. A core reset also clears the decider's tables, so the ring master must write them again after every core reset. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, the first frame carried is the one sampled at RE0+5.
+Order entry must take every ``rst_n`` low as cancelling all its grants and grant its free slots again from E0+3. A core reset also clears the decider's tables, so the ring master must write them again after every core reset. While the core is in reset, and up to two ring edges after the ring's synchroniser sees ``rst_n`` high (RC0+1 in the interface specification, Reset), the configuration node passes writes on with done 0, and the ring master sends each such write again, as it does for a write refused while another is in progress. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, the first frame carried is the one sampled at RE0+5.
 
 The testbench pulses each reset in mid-traffic, and from random register contents releases each alone and both together at the minimum length and checks an access in the first cycle after each (``test=resets`` and ``test=cold``).
 

@@ -231,7 +231,7 @@ bits   field   meaning
 33     write   1 write, 0 read
 ====== ======= ====================================================
 
-The configuration node takes a write to 0x00 to 0x7F when it is idle, sets done and passes the write to the decider by a request-acknowledge handshake. While a write is in progress it passes further writes on with done 0, and the host sends them again. A write is in the decider at most 12 ``ring_clk`` cycles after it was taken. The status node answers reads of 0x80 to 0xFF with done set and the register in data (0 for an unused address). Reads below 0x80 and writes at 0x80 and above come back with done 0 and unchanged.
+The configuration node takes a write to 0x00 to 0x7F when it is idle and the core is out of reset as the ring sees it (`Reset`_), sets done and passes the write to the decider by a request-acknowledge handshake. While a write is in progress, or while the core is in reset, it passes further writes on with done 0, and the host sends them again. A write is in the decider at most 12 ``ring_clk`` cycles after it was taken, unless ``rst_n`` falls in between. The status node answers reads of 0x80 to 0xFF with done set and the register in data (0 for an unused address). Reads below 0x80 and writes at 0x80 and above come back with done 0 and unchanged.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -271,6 +271,8 @@ E0+133   top samples ``ready``; a message captured by a feed register at this ed
 ======== ==============================================================
 
 A message captured by a feed register before E0+133 is dropped and counted. ``act_credit`` counts from E0+3 (`Action credits`_). With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, a frame sampled on ``ring_in`` before ring edge RE0+5 is lost, and frames from RE0+5 on are carried. The status copy reads 0 after a reset of either domain until its next refresh.
+
+The configuration node sees the core's reset through its own synchroniser on ``ring_clk``. Let RF be the first ``ring_clk`` edge after ``rst_n`` falls, and RC0 the first ``ring_clk`` edge at which that synchroniser samples ``rst_n`` high again. A write frame sampled on ``ring_in`` at RF or later, up to RC0+1, passes with done 0 and is not delivered, so the host sends it again. From RC0+2 on, writes are taken as usual. By then the core has left its reset, since RC0+2 comes at least two ``ring_clk`` periods after ``rst_n`` rises and the core runs from E0+3. A write taken before RF is either delivered before the core's reset or lost with it, and it never reaches the decider after the reset. Its done bit therefore says nothing about the tables after the reset, which read 0 until they are written again.
 
 Ordering where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,16 @@ ci-checks: ci-function-rqd_top ci-lane-place ci-function ci-early ci-floorplan
 
 ci-function: $(addprefix ci-function-,$(SIGNOFF_LEVELS))
 
+# The top's function is the ECO's: the patched RTL with the ECO's bench, whose ring write
+# test must also fail on the released RTL (faults).
+CI_CONFIG_rqd_top := rqd_top_eco
+CI_CHECKS_rqd_top := $(CI_FUNCTION_CHECKS),faults
+
 $(addprefix ci-function-,$(SIGNOFF_LEVELS)): ci-function-%:
-	signoff run signoff/$*.toml -j $(CI_CORES_$*) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$(or $(CI_CONFIG_$*),$*).toml -j $(CI_CORES_$*) --only $(or $(CI_CHECKS_$*),$(CI_FUNCTION_CHECKS)) \
+	  --out $(BUILD)/signoff/$*.function
+
+ci-function-rqd_top: eco-source
 
 CI_LANE_ODB := $(BUILD)/rqd_lane/results/asap7/rqd_lane/ci/3_3_place_gp.odb
 

@@ -6,7 +6,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 LANE_HANDOFF_ODB ?= $(call partition_results,rqd_lane,base)/6_final.odb
 DECIDER_HANDOFF_ODB ?= $(call partition_results,rqd_decider,base)/6_final.odb
-TOP_HANDOFF_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_HANDOFF_VIEWS ?= $(HANDOFF)
 
 # Parasitics come from the routed layout (rcx). A level that is only placed can be given

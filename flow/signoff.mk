@@ -2,23 +2,25 @@
 # the project's own checks. It takes hours and runs outside CI.
 
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
-final_results = $(call partition_results,$(1),base)
+final_results = $(call partition_results,$(1),$(if $(filter rqd_top,$(1)),eco,base))
 
 # The partitions' sign-off runs go side by side with the top's build, which reads only
 # their hand-off views; the top's run reads the partitions' runs, so it comes after both.
 # Every inner make runs with -j1: stages given as prerequisites of one target ran side by
 # side under a job server. A failed run or check is noted and the rest still runs.
-SIGNOFF_TOP_THREADS ?= 8
+# The top's run and the checks that read no sign-off output go side by side, since the
+# top's run is the longest serial step (its DRC and mutants).
+SIGNOFF_TOP_THREADS ?= 12
 
 signoff:
-	rm -rf $(BUILD)/rqd_lane $(BUILD)/rqd_decider $(BUILD)/rqd_top $(HANDOFF) $(BUILD)/checks $(BUILD)/signoff
+	rm -rf $(BUILD)/rqd_lane $(BUILD)/rqd_decider $(BUILD)/rqd_top $(ECO_BUILD) $(HANDOFF) $(BUILD)/checks $(BUILD)/signoff
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) -j2 signoff-lane-build signoff-decider-build
 	$(MAKE) -j1 handoff-lane handoff-decider budgets
 	$(MAKE) -j2 signoff-top-build signoff-partition-runs
-	$(MAKE) -j1 signoff-top-run || echo top run >> $(SIGNOFF_LOGS)/failed
-	$(MAKE) -j1 -k signoff-checks || echo checks >> $(SIGNOFF_LOGS)/failed
+	$(MAKE) -j2 --output-sync=target signoff-top-run signoff-layout-checks
+	$(MAKE) -j1 -k signoff-flat || echo flat >> $(SIGNOFF_LOGS)/failed
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
 
 signoff-lane-build:
@@ -32,6 +34,7 @@ signoff-decider-build:
 signoff-top-build:
 	$(MAKE) -j1 top-place TOP_VIEWS=$(HANDOFF) > $(SIGNOFF_LOGS)/top_place.log 2>&1
 	$(MAKE) -j1 top-backend TOP_VIEWS=$(HANDOFF) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
+	$(MAKE) -j1 eco > $(SIGNOFF_LOGS)/eco.log 2>&1
 	$(MAKE) -j1 handoff-top > $(SIGNOFF_LOGS)/handoff_top.log 2>&1
 
 # OPEN exits 0, FAIL does not. Each run's figures go to runs/signoff.csv.
@@ -43,19 +46,26 @@ signoff-partition-runs:
 	$(call signoff_run,rqd_lane,$(THREADS))
 	$(call signoff_run,rqd_decider,$(THREADS))
 
+# The top is judged as the ECO made it (rqd_top_eco.toml, which goes by the top's name).
 signoff-top-run:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_run,rqd_top,$(SIGNOFF_TOP_THREADS))
-	! grep -qx rqd_top $(SIGNOFF_LOGS)/failed 2>/dev/null
+	$(call signoff_run,rqd_top_eco,$(SIGNOFF_TOP_THREADS))
 
 # all three runs on a finished build, one after another
 signoff-runs: signoff-partition-runs
 	$(MAKE) -j1 signoff-top-run
 
-# The project's own checks on the final databases and netlists
+# The project's own checks on the final databases and netlists. Flat timing reads the
+# sign-off runs' netlists and parasitics.
 signoff-checks: signoff-reset signoff-scan signoff-figures signoff-flat
 
-signoff-reset: xreset xreset-selftest
+signoff-layout-checks:
+	$(MAKE) -j1 -k signoff-reset signoff-scan signoff-figures || echo checks >> $(SIGNOFF_LOGS)/failed
+
+signoff-reset:
+	$(MAKE) --no-print-directory xreset XRESET_RTL_FILES='$(ECO_RTL_FILES)' \
+	  XRESET_TOP_NETLIST=$(ECO_SYNTH)/results/asap7/rqd_top/base/1_2_yosys.v
+	$(MAKE) --no-print-directory xreset-selftest
 
 signoff-scan:
 	for level in rqd_lane rqd_decider rqd_top; do \
@@ -67,7 +77,8 @@ signoff-figures:
 	for level in rqd_lane rqd_decider rqd_top; do \
 	  $(MAKE) --no-print-directory figures LEVEL=$$level FIGURES_ODB=$(call final_results,$$level)/6_final.odb || exit 1; \
 	done
-	$(MAKE) --no-print-directory top-tap-report top-tap-selftest
+	$(MAKE) --no-print-directory top-tap-report top-tap-selftest TOP_RESULTS=$(TOP_ECO_RESULTS)
+	$(MAKE) --no-print-directory top-htree-image TOP_HTREE_ODB=$(TOP_ECO_RESULTS)/6_final.odb
 	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory figures-clock FIGURES_CORNER=$$corner || exit 1; \
 	done
@@ -77,5 +88,5 @@ signoff-figures:
 signoff-flat: flat-timing flat-timing-selftest
 
 .PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-runs signoff-top-run \
-	signoff-runs signoff-checks signoff-reset \
+	signoff-runs signoff-checks signoff-layout-checks signoff-reset \
 	signoff-scan signoff-figures signoff-flat

@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD := $(BUILD)/rqd_top
 TOP_CONFIG := $(abspath flow/rqd_top/config.mk)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/rqd_top/base
+# the top with the ring write ECO (eco.mk), the released design
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rqd_top/eco
 TOP_ESTIMATE := $(TOP_BUILD)/views/estimate
 TOP_PLACED_VIEWS := $(BUILD)/views
 TOP_RTL := $(wildcard rtl/*.sv) $(wildcard macros/*.sv)
@@ -149,8 +151,10 @@ top-grt-check:
 	  > $(TOP_BUILD)/grt_check.log 2>&1
 	grep -E "^trunk|^Total" $(TOP_BUILD)/grt_check.log
 
+# from the global route check, or from the final database with TOP_HTREE_ODB
+TOP_HTREE_ODB ?= $(TOP_BUILD)/grt_check.odb
 top-htree-image:
-	TOP_ODB=$(TOP_BUILD)/grt_check.odb TOP_IMAGE=runs/rqd_top_htree.png \
+	TOP_ODB=$(TOP_HTREE_ODB) TOP_IMAGE=runs/rqd_top_htree.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/rqd_top/htree_image.tcl
 
 # Routing and the final database read the partitions' hand-off views from their routed

@@ -57,7 +57,11 @@ case $view in
     sources="$out/word_level.v $root/rtl/rqd_clock_gate.sv $root/macros/fakeregfile_128x64.sv"
     ;;
   netlist)
-    top=$(pick "$root/build/rqd_top/synth.v" "$root"/build/rqd_top/results/asap7/rqd_top/base/1_2_yosys.v)
+    if [ -n "${XRESET_TOP_NETLIST:-}" ]; then
+      top=$(pick "$XRESET_TOP_NETLIST")
+    else
+      top=$(pick "$root/build/rqd_top/synth.v" "$root"/build/rqd_top/results/asap7/rqd_top/base/1_2_yosys.v)
+    fi
     lane=$(pick "$root/build/rqd_lane/synth.v" "$root"/build/rqd_lane/results/asap7/rqd_lane/base/1_2_yosys.v)
     decider=$(pick "$root/build/rqd_decider/synth.v" "$root"/build/rqd_decider/results/asap7/rqd_decider/base/1_2_yosys.v)
     if [ -z "$top" ] || [ -z "$lane" ]; then

@@ -29,10 +29,13 @@ foreach net [$block getNets] {
     gui::highlight_net [$net getName] 3
   }
 }
+# tap buffers in a colour of their own
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match ICG* [[$inst getMaster] getName]] || [string match clk_branch_* $name] ||
-      [string match clk_tap_* $name] || [string match clk_root* $name] || [string match clk_free_delay* $name]} {
+  if {[string match clk_tap_* $name]} {
+    gui::highlight_inst $name 2
+  } elseif {[string match ICG* [[$inst getMaster] getName]] || [string match clk_branch_* $name] ||
+      [string match clk_root* $name] || [string match clk_free_delay* $name]} {
     gui::highlight_inst $name 1
   }
 }
