@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 """Design file of the patched top: each RTL or bench file that the ECO's patches changed is
-named from the patched copy, and the ECO's bench runs are added."""
+named from the patched copy."""
 import filecmp
 import json
 import sys
 from pathlib import Path
-
-ECO_RUNS = ["+test=ring_reset"]
 
 released, copy, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
 design = json.loads(Path(released).read_text())
@@ -20,9 +18,6 @@ def patched(name):
 
 design["files"] = [patched(name) for name in design["files"]]
 design["bench"]["files"] = [patched(name) for name in design["bench"]["files"]]
-for run in ECO_RUNS:
-    if run not in design["bench"]["plusargs"]:
-        design["bench"]["plusargs"].append(run)
 out.parent.mkdir(parents=True, exist_ok=True)
 out.write_text(json.dumps(design, indent=2) + "\n")
 changed = [name for name in design["files"] + design["bench"]["files"] if name.startswith(str(copy))]

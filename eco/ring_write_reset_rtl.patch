@@ -1,3 +1,4 @@
+Ring write in core reset: the configuration node takes a write only while its link reset is high.
 --- a/rtl/rqd_ring_node_config.sv
 +++ b/rtl/rqd_ring_node_config.sv
 @@ -1,6 +1,8 @@
