@@ -37,6 +37,9 @@ eco-synth: eco-source
 eco-released-check:
 	cd $(TOP_RESULTS) && sha256sum --check --strict $(abspath $(ECO_RELEASED_SUMS))
 
+# The partitions' GDS come from their own ECO (below).
+TOP_ECO_PARTITION_GDS = $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partition_results,$(name),eco))/6_final.gds)
+
 # The ECO starts from a copy of the released final database and its extracted parasitics;
 # the final report, GDS and corner reports follow as after the flow's own ECO rounds.
 ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
@@ -47,7 +50,7 @@ eco-top: eco-released-check
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_ring_write.tcl RUN_LOG_NAME_STEM=6_0_eco_ring_write
 	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds PARTITION_GDS='$(TOP_PARTITION_GDS)'
+	$(ECO_ORFS) do-gds PARTITION_GDS='$(TOP_ECO_PARTITION_GDS)'
 	$(call top_corner_report,slow,func) FLOW_VARIANT=eco
 	$(call top_corner_report,fast,func) FLOW_VARIANT=eco
 	$(call top_corner_report,slow,shift) FLOW_VARIANT=eco
@@ -56,3 +59,31 @@ eco-top: eco-released-check
 eco: eco-synth eco-top
 
 .PHONY: eco eco-source eco-synth eco-released-check eco-top
+
+# Scan enable ECO on each routed partition (flow/backend/eco_scan_enable.tcl), into the
+# variant eco beside the released database: a port buffer on scan_en and hold repair of its
+# paths in shift. ECO_HOLD_MARGIN is in ps.
+ECO_HOLD_MARGIN ?= 5
+
+# $(1) short name, $(2) level
+define eco_partition_targets
+eco-$(1): BACKEND_VARIANT = eco
+eco-$(1): $(PLATFORM_COPY)/fakeregfile_128x64_typical.lib
+	rm -rf $(call partition_results,$(2),eco) $(BUILD)/$(2)/logs/asap7/$(2)/eco $(BUILD)/$(2)/reports/asap7/$(2)/eco
+	mkdir -p $(call partition_results,$(2),eco)
+	cp $(addprefix $(call partition_results,$(2),base)/,6_final.odb 6_final.spef 6_1_fill.sdc) $(call partition_results,$(2),eco)/
+	$$(call partition_backend,$(2),run RUN_SCRIPT=$$(BACKEND_DIR)/eco_scan_enable.tcl RUN_LOG_NAME_STEM=6_0_eco_scan_enable \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	$$(call partition_backend,$(2),do-6_report)
+	$$(call partition_backend,$(2),do-gds)
+	$$(call partition_corner_report,$(2),slow,func)
+	$$(call partition_corner_report,$(2),typical,func,TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $(PLATFORM_COPY)/fakeregfile_128x64_typical.lib')
+	$$(call partition_corner_report,$(2),fast,func)
+	$$(call partition_corner_report,$(2),slow,shift)
+	$$(call partition_corner_report,$(2),fast,shift)
+
+.PHONY: eco-$(1)
+endef
+
+$(eval $(call eco_partition_targets,lane,rqd_lane))
+$(eval $(call eco_partition_targets,decider,rqd_decider))

@@ -4,8 +4,9 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SCRIPTS := $(RQD_ROOT)/flow/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-LANE_HANDOFF_ODB ?= $(call partition_results,rqd_lane,base)/6_final.odb
-DECIDER_HANDOFF_ODB ?= $(call partition_results,rqd_decider,base)/6_final.odb
+# the released levels with their ECOs (eco.mk)
+LANE_HANDOFF_ODB ?= $(call partition_results,rqd_lane,eco)/6_final.odb
+DECIDER_HANDOFF_ODB ?= $(call partition_results,rqd_decider,eco)/6_final.odb
 TOP_HANDOFF_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_HANDOFF_VIEWS ?= $(HANDOFF)
 

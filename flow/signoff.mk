@@ -1,24 +1,33 @@
-# Sign-off from a clean build: every level to GDS, the sign-off command at every level, then
-# the project's own checks. It takes hours and runs outside CI.
+# Sign-off from a clean build: every level to GDS, the ECOs, the sign-off command at every
+# level, then the project's own checks. It takes hours and runs outside CI.
+#
+# The released databases come first, from the released RTL and flow: both partitions, their
+# views (kept apart in SIGNOFF_RELEASED_VIEWS) and the top built on those views. The ECOs then
+# work on copies of them: the scan enable ECO on each partition, whose views replace the
+# released ones in the hand-off, and the ring write ECO on the top.
 
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
-final_results = $(call partition_results,$(1),$(if $(filter rqd_top,$(1)),eco,base))
+SIGNOFF_RELEASED_VIEWS := $(BUILD)/handoff_released
+final_results = $(call partition_results,$(1),eco)
+released_results = $(call partition_results,$(1),base)
 
-# The partitions' sign-off runs go side by side with the top's build, which reads only
-# their hand-off views; the top's run reads the partitions' runs, so it comes after both.
-# Every inner make runs with -j1: stages given as prerequisites of one target ran side by
-# side under a job server. A failed run or check is noted and the rest still runs.
-# The top's run and the checks that read no sign-off output go side by side, since the
-# top's run is the longest serial step (its DRC and mutants).
+# Every inner make of a build runs with -j1: stages given as prerequisites of one target
+# ran side by side under a job server. The views are one session each and go side by side.
+# A failed run or check is noted and the rest still runs. The top's run and the checks that
+# read no sign-off output go side by side, since the top's run is the longest serial step
+# (its DRC and mutants).
 SIGNOFF_TOP_THREADS ?= 12
 
 signoff:
-	rm -rf $(BUILD)/rqd_lane $(BUILD)/rqd_decider $(BUILD)/rqd_top $(ECO_BUILD) $(HANDOFF) $(BUILD)/checks $(BUILD)/signoff
+	rm -rf $(BUILD)/rqd_lane $(BUILD)/rqd_decider $(BUILD)/rqd_top $(ECO_BUILD) $(HANDOFF) $(SIGNOFF_RELEASED_VIEWS) \
+	  $(BUILD)/checks $(BUILD)/signoff
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) -j2 signoff-lane-build signoff-decider-build
-	$(MAKE) -j1 handoff-lane handoff-decider budgets
-	$(MAKE) -j2 signoff-top-build signoff-partition-runs
+	$(MAKE) -j6 handoff-lane handoff-decider HANDOFF=$(SIGNOFF_RELEASED_VIEWS) \
+	  LANE_HANDOFF_ODB=$(call released_results,rqd_lane)/6_final.odb DECIDER_HANDOFF_ODB=$(call released_results,rqd_decider)/6_final.odb
+	$(MAKE) -j2 signoff-top-build signoff-partition-ecos
+	$(MAKE) -j2 signoff-top-eco signoff-partition-runs
 	$(MAKE) -j2 --output-sync=target signoff-top-run signoff-layout-checks
 	$(MAKE) -j1 -k signoff-flat || echo flat >> $(SIGNOFF_LOGS)/failed
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
@@ -31,22 +40,31 @@ signoff-decider-build:
 	$(MAKE) -j1 decider-place > $(SIGNOFF_LOGS)/decider_place.log 2>&1
 	$(MAKE) -j1 decider-backend > $(SIGNOFF_LOGS)/decider_backend.log 2>&1
 
+# the released top, on the released partitions' views
 signoff-top-build:
-	$(MAKE) -j1 top-place TOP_VIEWS=$(HANDOFF) > $(SIGNOFF_LOGS)/top_place.log 2>&1
-	$(MAKE) -j1 top-backend TOP_VIEWS=$(HANDOFF) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
+	$(MAKE) -j1 top-place HANDOFF=$(SIGNOFF_RELEASED_VIEWS) TOP_VIEWS=$(SIGNOFF_RELEASED_VIEWS) > $(SIGNOFF_LOGS)/top_place.log 2>&1
+	$(MAKE) -j1 top-backend HANDOFF=$(SIGNOFF_RELEASED_VIEWS) TOP_VIEWS=$(SIGNOFF_RELEASED_VIEWS) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
+
+signoff-partition-ecos:
+	$(MAKE) -j1 eco-lane > $(SIGNOFF_LOGS)/eco_lane.log 2>&1
+	$(MAKE) -j1 eco-decider > $(SIGNOFF_LOGS)/eco_decider.log 2>&1
+	$(MAKE) -j6 handoff-lane handoff-decider budgets > $(SIGNOFF_LOGS)/handoff_partitions.log 2>&1
+
+signoff-top-eco:
 	$(MAKE) -j1 eco > $(SIGNOFF_LOGS)/eco.log 2>&1
-	$(MAKE) -j1 handoff-top > $(SIGNOFF_LOGS)/handoff_top.log 2>&1
+	$(MAKE) -j3 handoff-top > $(SIGNOFF_LOGS)/handoff_top.log 2>&1
 
 # OPEN exits 0, FAIL does not. Each run's figures go to runs/signoff.csv.
 signoff_run = signoff run signoff/$(1).toml -j $(2) --record > $(SIGNOFF_LOGS)/$(1).log 2>&1 \
 	  || echo $(1) >> $(SIGNOFF_LOGS)/failed; tail -n 1 $(SIGNOFF_LOGS)/$(1).log
 
+# The partitions and the top are judged as the ECOs made them (NAME_eco.toml, which goes by
+# the level's name).
 signoff-partition-runs:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_run,rqd_lane,$(THREADS))
-	$(call signoff_run,rqd_decider,$(THREADS))
+	$(call signoff_run,rqd_lane_eco,$(THREADS))
+	$(call signoff_run,rqd_decider_eco,$(THREADS))
 
-# The top is judged as the ECO made it (rqd_top_eco.toml, which goes by the top's name).
 signoff-top-run:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_run,rqd_top_eco,$(SIGNOFF_TOP_THREADS))
@@ -87,6 +105,7 @@ signoff-figures:
 
 signoff-flat: flat-timing flat-timing-selftest
 
-.PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-runs signoff-top-run \
+.PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-ecos signoff-top-eco \
+	signoff-partition-runs signoff-top-run \
 	signoff-runs signoff-checks signoff-layout-checks signoff-reset \
 	signoff-scan signoff-figures signoff-flat

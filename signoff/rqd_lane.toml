@@ -1,43 +1,8 @@
-include = "signoff/rqd_lane.limits.toml"
+# The released lane as the flow builds it
+include = ["signoff/rqd_lane.limits.toml", "signoff/rqd_lane_shared.toml"]
 design = "designs/rqd_lane.json"
 
 [files]
 synth = "build/rqd_lane/results/asap7/rqd_lane/base/1_2_yosys.v"
 odb = "build/rqd_lane/results/asap7/rqd_lane/base/6_final.odb"
 gds = "build/rqd_lane/results/asap7/rqd_lane/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rqd_lane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rqd_lane.sdc"]
-
-# partition port budgets: half the cycle on each side of the boundary
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.030, 0.485]
-output_ns = [0.0, 0.485]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chained after synthesis"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
