@@ -1,7 +1,8 @@
 # rqd_decider constraints for the flow and for the func and shift modes (ps, fF)
 
 # SIGNOFF_MODE selects func or shift. The flow reads this file without it and then
-# times func with scan_en left free, so that the shift paths also get hold repair.
+# times func with scan_en left free, so that the shift paths also get hold repair. The
+# timing views are written in mode view: func, with scan_en free and timed.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -24,15 +25,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan mode
-# scan_en is a static test control: 0 in func, 1 in shift.
+# scan_en is held at 0 in func. In shift it is an input like any other, since the tester
+# lowers it for each capture and raises it again between shift cycles.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # The flow leaves scan_en free so that shift paths get hold repair. Neither sign-off
-    # mode times scan_en's own paths, since both hold it constant, and left in they made
-    # the flow's repair rework the scan enable tree until 79 SE pins broke the slew limit.
+} elseif {$mode eq "flow"} {
+    # The flow leaves scan_en free so that shift paths get hold repair, but leaves out
+    # scan_en's own paths: timed at the func period they made the flow's repair rework the
+    # scan enable tree until 79 SE pins broke the slew limit. Sign-off times them in shift.
     set_false_path -from [get_ports scan_en]
 }
 

@@ -2,6 +2,7 @@
 
 # The sign-off modes are func and shift. The flow reads this file with no mode set and
 # gets the functional clocks with scan_en left free, so that shift paths get hold repair.
+# The timing view is written in mode view: func, with scan_en free and timed.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -21,11 +22,10 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable is held in each sign-off mode and opens every root clock gate in shift.
+# scan_en is held at 0 in func. In shift it is timed like the other inputs, since the
+# tester lowers it for each capture and raises it again between shift cycles.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # boundary drive and load
@@ -90,6 +90,15 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $core_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
+# scan enable on the ring
+# scan_en also reaches the ring's registers, and from its clk delay those paths are
+# crossings under the bound below. A second delay on ring_clk times them within the ring's
+# own cycle, in the modes where scan_en is free and timed.
+if {$mode in {shift view}} {
+  set_input_delay {*}$ring_outside -max $ring_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+}
+
 # asynchronous resets
 # Both resets are asserted without a clock and released through two-stage synchronisers in
 # each domain. We bound them to one core period so that every synchroniser sees the same edge.
@@ -114,10 +123,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # scan enable, flow only
 # The flow leaves scan_en free so that shift paths get hold repair. Its own input delay
-# counts from the registers' mean clock arrival, so its paths to the root gates' SE pins,
-# which see the clock some 250 ps earlier, and into the ring's registers, under the bound
-# above that ignores the ring tree's latency, missed by up to 281 ps. Both sign-off modes
-# hold scan_en constant, so neither times these paths, and the flow leaves them out too.
+# counts from the registers' mean clock arrival, so at the func period its paths to the
+# root gates' SE pins, which see the clock some 250 ps earlier, and into the ring's
+# registers, under the bound above that ignores the ring tree's latency, missed by up to
+# 281 ps. The flow leaves them out, and sign-off times them in shift at 100 MHz.
 if {$mode eq "flow"} {
   set_false_path -from [get_ports scan_en]
 }
