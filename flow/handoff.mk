@@ -31,14 +31,24 @@ handoff_clock_transition_rqd_lane = $(patsubst $(1):%,%,$(filter $(1):%,slow:24 
 handoff_clock_transition_rqd_decider = $(patsubst $(1):%,%,$(filter $(1):%,slow:12.7 typical:8.4 fast:6.3))
 handoff_clock_transition_rqd_top =
 
+# Clocks that scan_en must reach in a level's timing view, with a setup and a hold arc each
+handoff_scan_clocks_rqd_lane := clk
+handoff_scan_clocks_rqd_decider := clk
+handoff_scan_clocks_rqd_top := clk ring_clk
+
+# $(1) view, $(2) level
+handoff_view_arcs = tclsh $(HANDOFF_SCRIPTS)/view_arcs.tcl $(1) scan_en $(handoff_scan_clocks_$(2))
+
 # $(1) level, $(2) routed database, $(3) corner
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef &: $(2) $(HANDOFF)/$(1)/logs/source $(call handoff_libs_$(1),$(3)) constraints/$(1).sdc \
-		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/corner_libraries.tcl $(RQD_ROOT)/flow/handoff.mk
+		$(HANDOFF_SCRIPTS)/timing_view.tcl $(HANDOFF_SCRIPTS)/corner_libraries.tcl $(HANDOFF_SCRIPTS)/view_arcs.tcl $(RQD_ROOT)/flow/handoff.mk
 	$$(call handoff_session,$(1),$(2),timing_view.tcl,$(3),HANDOFF_CORNER=$(3) HANDOFF_EXTRACTION=$(HANDOFF_EXTRACTION) \
 		HANDOFF_CLOCK_TRANSITION='$(call handoff_clock_transition_$(1),$(3))' \
 		HANDOFF_SDC=$(RQD_ROOT)/constraints/$(1).sdc HANDOFF_LIBS='$(abspath $(call handoff_libs_$(1),$(3)))') \
 		|| { rm -f $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef; exit 1; }
+	$$(call handoff_view_arcs,$(HANDOFF)/$(1)/$(1)_$(3).lib,$(1)) | tee $(HANDOFF)/$(1)/logs/$(3)_arcs.txt; \
+		test $$$${PIPESTATUS[0]} -eq 0 || { rm -f $(HANDOFF)/$(1)/$(1)_$(3).lib $(HANDOFF)/$(1)/$(1)_$(3).spef; exit 1; }
 endef
 
 # The written constraints name the register whose clock arrival the port budgets count
@@ -104,6 +114,27 @@ handoff-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rqd_top/rqd_top_cloc
 
 handoff: handoff-lane handoff-decider handoff-top
 
+# A copy of the lane's slow view without scan_en's timing groups must fail the arc check,
+# where the view itself passes it.
+HANDOFF_SELFTEST := $(BUILD)/checks/handoff/selftest
+HANDOFF_SELFTEST_VIEW ?= $(HANDOFF)/rqd_lane/rqd_lane_slow.lib
+HANDOFF_DROP_SCAN_ARCS := /^ *pin\("scan_en"\)/ { inside = 1 } /^ *pin\(/ && !/"scan_en"/ { inside = 0 } \
+	inside && /^ *timing\(\)/ { skip = 1; depth = 0 } skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next } \
+	{ print }
+
+handoff-selftest:
+	mkdir -p $(HANDOFF_SELFTEST)
+	$(call handoff_view_arcs,$(HANDOFF_SELFTEST_VIEW),rqd_lane)
+	awk '$(HANDOFF_DROP_SCAN_ARCS)' $(HANDOFF_SELFTEST_VIEW) > $(HANDOFF_SELFTEST)/no_scan_arcs.lib
+	! cmp -s $(HANDOFF_SELFTEST_VIEW) $(HANDOFF_SELFTEST)/no_scan_arcs.lib
+	if $(call handoff_view_arcs,$(HANDOFF_SELFTEST)/no_scan_arcs.lib,rqd_lane) > $(HANDOFF_SELFTEST)/no_scan_arcs.txt; then \
+	  echo "handoff-selftest: a view without scan_en's arcs passed"; exit 1; \
+	fi
+	cat $(HANDOFF_SELFTEST)/no_scan_arcs.txt
+	grep -q "no setup_rising arc from scan_en to clk" $(HANDOFF_SELFTEST)/no_scan_arcs.txt
+	grep -q "no hold_rising arc from scan_en to clk" $(HANDOFF_SELFTEST)/no_scan_arcs.txt
+	@echo "handoff-selftest: the view without scan_en's arcs failed as expected"
+
 # port budgets of a partition in both modes, $(1)
 define handoff_budgets
 $(HANDOFF)/$(1)/$(1)_budgets.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_SCRIPTS)/budgets.tcl
@@ -114,4 +145,4 @@ $(foreach name,$(TOP_PARTITIONS),$(eval $(call handoff_budgets,$(name))))
 
 budgets: $(foreach name,$(TOP_PARTITIONS),$(HANDOFF)/$(name)/$(name)_budgets.txt)
 
-.PHONY: handoff budgets FORCE
+.PHONY: handoff handoff-selftest budgets FORCE

@@ -21,8 +21,9 @@ if {$::env(HANDOFF_EXTRACTION) eq "placement"} {
 
 # constraints without port drivers
 # write_timing_model would count the input driver into every arc, so set_driving_cell
-# is left out of this copy. With no mode set, scan_en stays free and the model holds
-# the arcs of both modes.
+# is left out of this copy. The copy is read in mode view, which is func with scan_en free
+# and timed, so that the model holds scan_en's setup and hold arcs for the top's shift
+# mode. With no mode set, the flow's false path on scan_en would leave them out.
 set file [open $::env(HANDOFF_SDC)]
 set text [read $file]
 close $file
@@ -31,7 +32,7 @@ set stripped $out/logs/${name}_${corner}_model.sdc
 set file [open $stripped w]
 puts $file $text
 close $file
-unset -nocomplain ::env(SIGNOFF_MODE)
+set ::env(SIGNOFF_MODE) view
 set ::clock_tree_built 1
 read_sdc $stripped
 set_propagated_clock [all_clocks]
