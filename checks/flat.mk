@@ -3,6 +3,7 @@
 FLAT_TOP ?= rqd_top
 FLAT_SOURCE ?= signoff
 FLAT_OUT ?= $(BUILD)/checks/flat/$(FLAT_TOP)
+FLAT_SDC ?= $(RQD_ROOT)/constraints/$(FLAT_TOP).sdc
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -34,7 +35,7 @@ flat-$(1)-$(2):
 	mkdir -p $(FLAT_OUT)/$(1)_$(2)
 	FLAT_TOP=$(FLAT_TOP) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(FLAT_OUT)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
 	FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_NETLISTS='$(call flat_netlist,$(FLAT_TOP)) $(foreach name,$(flat_modules),$(call flat_netlist,$(name)))' \
-	FLAT_BLOCKS='$(flat_blocks)' FLAT_PARASITICS='$(call flat_parasitics,$(1))' FLAT_SDC=$(RQD_ROOT)/constraints/$(FLAT_TOP).sdc \
+	FLAT_BLOCKS='$(flat_blocks)' FLAT_PARASITICS='$(call flat_parasitics,$(1))' FLAT_SDC=$(FLAT_SDC) \
 	  sta -no_init -no_splash -threads 2 -exit checks/flat/flat.tcl > $(FLAT_OUT)/$(1)_$(2)/sta.log 2>&1; \
 	echo $$$$? > $(FLAT_OUT)/$(1)_$(2)/status
 
@@ -52,8 +53,9 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-
 	tclsh checks/flat/summary.tcl $(FLAT_OUT) $(FLAT_UNANNOTATED_LIMIT) $(flat_sessions) | tee $(FLAT_OUT)/summary.txt; \
 	exit $${PIPESTATUS[0]}
 
-# The lane alone, once without the parasitics of the fast corner and once with a register's
-# clock pin left open in a copy of its netlist. Each run must fail for its own reason.
+# The lane alone, once without the parasitics of the fast corner, once with a register's
+# clock pin left open in a copy of its netlist, and once with scan_en held at 1 in a copy
+# of its constraints. Each run must fail for its own reason.
 FLAT_SELFTEST := $(BUILD)/checks/flat/selftest
 
 flat-timing-selftest:
@@ -73,5 +75,13 @@ flat-timing-selftest:
 	fi
 	grep -q "registers without a clock" $(FLAT_SELFTEST)/open_clock/summary.txt
 	grep -E "registers without a clock|FLAT TIMING" $(FLAT_SELFTEST)/open_clock.log
+	cp constraints/rqd_lane.sdc $(FLAT_SELFTEST)/scan_held.sdc
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(FLAT_SELFTEST)/scan_held.sdc
+	if $(MAKE) --no-print-directory flat-timing FLAT_TOP=rqd_lane FLAT_OUT=$(FLAT_SELFTEST)/scan_held \
+	    FLAT_SDC=$(abspath $(FLAT_SELFTEST)/scan_held.sdc) > $(FLAT_SELFTEST)/scan_held.log 2>&1; then \
+	  echo "flat timing passed with scan_en held in shift"; exit 1; \
+	fi
+	grep -q "scan_en has no timed setup or hold path in shift" $(FLAT_SELFTEST)/scan_held/summary.txt
+	grep -E "scan_en has no|FLAT TIMING" $(FLAT_SELFTEST)/scan_held.log
 
 .PHONY: flat-timing flat-timing-selftest

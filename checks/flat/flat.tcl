@@ -120,8 +120,23 @@ set tns [total_negative_slack -max]
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold.rpt
 
+# scan enable
+# In shift, scan_en is an input timed against every clock that it reaches. A session in
+# which it has no timed path (held constant, or cut off by an exception) shows "-" here.
+set scan_slack {}
+foreach side {max min} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -sort_by_slack]
+  if {[llength $paths]} {
+    lappend scan_slack [format %.1f [get_property [lindex $paths 0] slack]]
+  } else {
+    lappend scan_slack -
+  }
+}
+report_checks -from [get_ports scan_en] -path_delay min_max -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/scan_enable.rpt
+
 set result [open $out/result.txt w]
 puts $result [join [list $corner $mode [format %.1f $setup] [format %.1f $tns] [format %.1f $hold] \
   [sta::endpoint_count] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-  $cells [expr {$unannotated + $partial}] [format %.3f $share] $unclocked] \t]
+  $cells [expr {$unannotated + $partial}] [format %.3f $share] $unclocked {*}$scan_slack] \t]
 close $result

@@ -3,7 +3,8 @@
 lassign $argv folder limit
 set sessions [lrange $argv 2 end]
 set failed 0
-puts [format "%-7s %-6s %10s %10s %10s %9s %7s %7s %12s %10s" corner mode setup_ps tns_ps hold_ps endpoints setup hold unannotated unclocked]
+puts [format "%-7s %-6s %10s %10s %10s %9s %7s %7s %12s %10s %13s %12s" corner mode setup_ps tns_ps hold_ps endpoints setup hold \
+  unannotated unclocked scan_setup_ps scan_hold_ps]
 foreach session $sessions {
   set status ""
   set fields {}
@@ -17,13 +18,15 @@ foreach session $sessions {
     set fields [split [string trim [read $file]] \t]
     close $file
   }
-  if {$status ne "0" || [llength $fields] != 12} {
+  if {$status ne "0" || [llength $fields] != 14} {
     puts "$session: did not run to the end, see $folder/$session/sta.log"
     set failed 1
     continue
   }
-  lassign $fields corner mode setup tns hold endpoints setup_fail hold_fail cells unannotated share unclocked
-  puts [format "%-7s %-6s %10s %10s %10s %9s %7s %7s %11s%% %10s" $corner $mode $setup $tns $hold $endpoints $setup_fail $hold_fail $share $unclocked]
+  lassign $fields corner mode setup tns hold endpoints setup_fail hold_fail cells unannotated share unclocked \
+    scan_setup scan_hold
+  puts [format "%-7s %-6s %10s %10s %10s %9s %7s %7s %11s%% %10s %13s %12s" $corner $mode $setup $tns $hold $endpoints \
+    $setup_fail $hold_fail $share $unclocked $scan_setup $scan_hold]
   if {$setup < 0 || $hold < 0 || $setup_fail > 0 || $hold_fail > 0} {
     puts "$session: negative slack"
     set failed 1
@@ -38,6 +41,10 @@ foreach session $sessions {
   }
   if {$endpoints == 0} {
     puts "$session: no timed endpoint"
+    set failed 1
+  }
+  if {$mode eq "shift" && ($scan_setup eq "-" || $scan_hold eq "-")} {
+    puts "$session: scan_en has no timed setup or hold path in shift"
     set failed 1
   }
 }
