@@ -7,7 +7,7 @@ THREADS ?= 4
 BUILD := build
 
 help:
-	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-backend | handoff | budgets | xreset | scan-shift | flat-timing | figures | figures-power | figures-clock | signoff"
+	@echo "make ci | bench | model | lane-place | decider-place | top-place | lane-backend | decider-backend | top-backend | handoff | budgets | xreset | scan-shift | flat-timing | figures | figures-power | figures-clock | figures-scan-enable | signoff"
 
 include tb/bench.mk
 include model/model.mk

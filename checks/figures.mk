@@ -41,6 +41,35 @@ figures-clock:
 	$(FIGURES)/clock_levels.py $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
 	  $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log
 
+# Worst scan_en paths of a level at one corner, in shift by default, on the flow's final
+# database and SPEF (FIGURES_SCAN_SPEF may name sign-off's parasitics/SS.spef or FF.spef).
+# The top reads the partitions' timing views from FIGURES_VIEWS.
+FIGURES_SCAN_MODE ?= shift
+FIGURES_SCAN_ODB ?= $(call figures_final,$(LEVEL)).odb
+FIGURES_SCAN_SPEF ?= $(call figures_final,$(LEVEL)).spef
+FIGURES_VIEWS ?= $(HANDOFF)
+FIGURES_SCAN := $(FIGURES_BUILD)/scan_enable
+figures_partitions_rqd_top := rqd_lane rqd_decider
+
+figures-scan-enable:
+	mkdir -p $(FIGURES_SCAN)
+	FIGURES_LEVEL=$(LEVEL) FIGURES_CORNER=$(FIGURES_CORNER) FIGURES_MODE=$(FIGURES_SCAN_MODE) \
+	  FIGURES_ODB=$(FIGURES_SCAN_ODB) FIGURES_SPEF=$(FIGURES_SCAN_SPEF) FIGURES_OUT=$(FIGURES_SCAN) \
+	  FIGURES_PARTITIONS='$(figures_partitions_$(LEVEL))' FIGURES_VIEWS=$(abspath $(FIGURES_VIEWS)) \
+	  FIGURES_SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 2 \
+	  $(FIGURES)/scan_enable.tcl > $(FIGURES_SCAN)/$(LEVEL)_$(FIGURES_CORNER)_$(FIGURES_SCAN_MODE).log 2>&1 \
+	  || { grep 'FAIL\|Error' $(FIGURES_SCAN)/$(LEVEL)_$(FIGURES_CORNER)_$(FIGURES_SCAN_MODE).log; false; }
+	cat $(FIGURES_SCAN)/$(LEVEL)_$(FIGURES_CORNER)_$(FIGURES_SCAN_MODE).txt
+
+# In func scan_en is held at 0, so the report must fail for want of a path.
+figures-scan-enable-selftest:
+	mkdir -p $(FIGURES_SCAN)
+	if $(MAKE) --no-print-directory figures-scan-enable FIGURES_SCAN_MODE=func > $(FIGURES_SCAN)/selftest.log 2>&1; then \
+	  echo "figures-scan-enable-selftest: func gave scan_en paths"; false; \
+	elif ! grep -q "scan_en FAIL: no timed setup or hold path" $(FIGURES_SCAN)/selftest.log; then \
+	  cat $(FIGURES_SCAN)/selftest.log; echo "figures-scan-enable-selftest: failed on something other than the paths"; false; \
+	else echo "figures-scan-enable-selftest: func failed as expected"; fi
+
 # The area self-test spoils copies of a passing lane database. The power self-test holds
 # the root clock gates open in a copy of the top, so the partitions stay clocked while idle.
 FIGURES_SELFTEST_ODB ?= $(call figures_final,rqd_lane).odb
@@ -78,4 +107,5 @@ figures-clock-selftest:
 	  echo "figures-clock-selftest: a missing partition passed"; false; \
 	else echo "figures-clock-selftest: a missing partition failed as expected"; fi
 
-.PHONY: figures figures-power figures-clock figures-selftest figures-clock-selftest
+.PHONY: figures figures-power figures-clock figures-scan-enable figures-scan-enable-selftest figures-selftest \
+	figures-clock-selftest

@@ -53,7 +53,7 @@ signoff-runs: signoff-partition-runs
 	$(MAKE) -j1 signoff-top-run
 
 # The project's own checks on the final databases and netlists
-signoff-checks: signoff-reset signoff-scan signoff-figures signoff-flat
+signoff-checks: signoff-reset signoff-scan signoff-figures signoff-flat signoff-handoff
 
 signoff-reset: xreset xreset-selftest
 
@@ -73,9 +73,17 @@ signoff-figures:
 	done
 	$(MAKE) --no-print-directory figures-power figures-selftest \
 	  FIGURES_TOP_ODB=$(call final_results,rqd_top)/6_final.odb FIGURES_TOP_SPEF=$(call final_results,rqd_top)/6_final.spef
+	for level in rqd_lane rqd_decider rqd_top; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory figures-scan-enable LEVEL=$$level FIGURES_CORNER=$$corner || exit 1; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory figures-scan-enable-selftest LEVEL=rqd_lane
 
 signoff-flat: flat-timing flat-timing-selftest
 
+signoff-handoff: handoff-selftest
+
 .PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-runs signoff-top-run \
 	signoff-runs signoff-checks signoff-reset \
-	signoff-scan signoff-figures signoff-flat
+	signoff-scan signoff-figures signoff-flat signoff-handoff
