@@ -53,8 +53,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 figure $summary clock_sinks $count
-# In the top's shift mode the root gates' SE pins are held at 1, and OpenSTA passes no
-# rising edge through such a gate, so no register has an arrival here. Sign-off times them.
+# OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so a mode
+# that held the top's scan_en there would leave no register with an arrival here.
 if {$count > 0} {
   figure $summary insertion_delay_mean_ps [format %.1f [expr {$sum / $count}]]
   figure $summary insertion_delay_min_ps [format %.1f $earliest]
