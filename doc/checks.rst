@@ -89,12 +89,15 @@ Each session reads the standard cells of its corner and the SRAM's typical view.
 Results and limits
 ~~~~~~~~~~~~~~~~~~
 
-The run prints one row for each session: worst setup slack, total negative setup slack, worst hold slack, timed endpoints, failing setup and hold endpoints, the share of cells that drive a loaded net without parasitics, and registers without a clock. It ends with ``FLAT TIMING PASS`` or ``FLAT TIMING FAIL``, and it fails on:
+The run prints one row for each session: worst setup slack, total negative setup slack, worst hold slack, timed endpoints, failing setup and hold endpoints, the share of cells that drive a loaded net without parasitics, registers without a clock, and the worst setup and hold slack of the paths from ``scan_en`` (``-`` where it has none, as in ``func``). The worst ``scan_en`` path of each clock goes to ``scan_enable.rpt``. It ends with ``FLAT TIMING PASS`` or ``FLAT TIMING FAIL``, and it fails on:
 
 * a session that stops, for a netlist or SPEF that cannot be read, a top that does not link without black boxes, or a partition instance that is not linked as its partition's logic;
 * a negative setup or hold slack;
 * more than 0.1% of the cells (``FLAT_UNANNOTATED_LIMIT``) driving a loaded net without parasitics;
-* a register without a clock, or no timed endpoint at all.
+* a register without a clock, or no timed endpoint at all;
+* a ``shift`` session in which ``scan_en`` has no timed setup or hold path.
+
+In shift mode the tester lowers ``scan_en`` for each capture and raises it again between shift cycles, so the SDC times it like any other input there, and the flat run reads the top's SDC. A session in which it stays constant would leave every path from it untimed, as all sessions did before commit c02b8cb.
 
 Drivers without a load, such as unused SRAM outputs and the tree's dummy loads, have no parasitics and are not counted. The worst ten setup and hold paths of each session are written to ``setup.rpt`` and ``hold.rpt`` under ``build/checks/flat/TOP/CORNER_MODE/``, beside ``unannotated.txt``, and the table to ``summary.txt``.
 
@@ -102,7 +105,7 @@ A net that crosses a partition's edge has a piece in the partition's SPEF and a 
 
 The partitions' SDC files hold no path exception, so the top's SDC alone constrains the flat design. A partition that gains one must have it repeated for the flat run. The SRAM paths rest on the typical view and are estimates.
 
-``make flat-timing-selftest`` runs the lane alone on two faulty inputs, and each run must fail for its own reason. In the first the fast corner's SPEF is missing. In the second the first scan flop of a copy of the lane's netlist (``busy``) has its clock pin left open, which leaves every slack positive and is found only as a register without a clock.
+``make flat-timing-selftest`` runs the lane alone on three faulty inputs, and each run must fail for its own reason. In the first the fast corner's SPEF is missing. In the second the first scan flop of a copy of the lane's netlist (``busy``) has its clock pin left open, which leaves every slack positive and is found only as a register without a clock. In the third a copy of the lane's SDC (``FLAT_SDC``) holds ``scan_en`` at 1, so that the shift sessions have no path from it.
 
 Runs so far
 ~~~~~~~~~~~
@@ -118,7 +121,21 @@ fast     func     191.1 ps      1.2 ps       51,829     0             0
 fast     shift    5,611.4 ps    1.2 ps       51,829     0             0
 ======== ======== ============= ============ ========== ============= ============
 
-No loaded net lacked parasitics and every register had a clock (``FLAT TIMING PASS``). Both self-tests failed for their own reasons in the same run. The margins are thin; the worst hold is the lane's own path, which reads +1.2 ps at FF alone too.
+No loaded net lacked parasitics and every register had a clock (``FLAT TIMING PASS``). Both self-tests failed for their own reasons in the same run. The margins are thin; the worst hold is the lane's own path, which reads +1.2 ps at FF alone too. The shift sessions of this run held ``scan_en`` at 1 and timed no path from it.
+
+With ``scan_en`` timed in shift, the lane alone on run 036's databases and the flow's SPEF (``FLAT_TOP=rqd_lane FLAT_SOURCE=flow``, about 30 s a session) gave:
+
+======== ======== ============= ============ ========== ============= ============ ============= ============
+corner   mode     setup         hold         endpoints  failing setup failing hold ``scan_en``   ``scan_en``
+                                                                                   setup         hold
+======== ======== ============= ============ ========== ============= ============ ============= ============
+slow     func     19.4 ps       27.4 ps      8,726      0             0            none          none
+slow     shift    4,947.7 ps    -33.9 ps     12,582     0             1            4,947.7 ps    -33.9 ps
+fast     func     293.8 ps      1.2 ps       8,726      0             0            none          none
+fast     shift    5,346.8 ps    -21.7 ps     12,582     0             15           5,346.8 ps    -21.7 ps
+======== ======== ============= ============ ========== ============= ============ ============= ============
+
+The check fails on the lane's hold from ``scan_en``, the same miss as in its sign-off (integration notes, section Scan). The 3,856 endpoints that shift gains are the scan flops' ``SE`` pins. All three self-tests failed for their own reasons on the same databases, the third with ``scan_en has no timed setup or hold path in shift`` in both shift sessions.
 
 Earlier, the whole design was timed flat on the sign-off outputs of all three levels (lane run 104, decider run 019, top run 020 after its ECO), about 75 s a session:
 
@@ -211,6 +228,11 @@ The clock targets cover every register of the chip, counted from the ``clk`` por
 The figures are estimates, because the tap report is made on the top's clock tree database with placement parasitics and the partitions' timing views, while the partitions' own arrivals come from their routed databases.
 
 ``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later in a copy of the tap report and expects the tap spread to fail. It also leaves the decider's arrivals out and expects the script to fail.
+
+Scan enable paths
+~~~~~~~~~~~~~~~~~
+
+``make figures-scan-enable LEVEL=rqd_lane FIGURES_CORNER=slow`` reads the level's final database and SPEF (``FIGURES_SCAN_ODB`` and ``FIGURES_SCAN_SPEF`` name others, such as sign-off's ``layout/final.odb`` and ``parasitics/SS.spef``), reads the level's SDC in shift mode (``FIGURES_SCAN_MODE``) and prints the worst setup and the worst hold path from ``scan_en`` for each pair of launch and capture clock. The top reads the partitions' timing views from ``build/handoff`` (``FIGURES_VIEWS``). Where the launch and the capture clock are the same, the row also gives the least time from an edge of ``scan_en`` at its pin to the next clock edge at the clock pin (setup), or from a clock edge to the next edge of ``scan_en`` (hold). The figure counts from the input delay's point, so the port's driving cell is part of it, and it holds the 5% derates and the uncertainty. The table goes to ``build/checks/figures/scan_enable/LEVEL_CORNER_MODE.txt``. The script fails when ``scan_en`` has no timed setup or hold path, and ``make figures-scan-enable-selftest`` runs it in ``func``, where ``scan_en`` is held at 0, and expects that failure.
 
 Figure results
 ~~~~~~~~~~~~~~

@@ -183,7 +183,22 @@ chain registers of  clock        flops inverted
 12    top logic     ``ring_clk`` 322   no
 ===== ============= ============ ===== ========
 
-In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every root clock gate is open while ``scan_en`` is high. The lane chains pass through the partitions and the top chains through the top's own registers. ASAP7's scan flop has only an inverted output, so a chain with an odd number of inverting stages comes out inverted, as the table says.
+In shift mode both clocks run at 100 MHz. ``scan_en`` is high while the chains shift, and the tester lowers it for each capture and raises it again afterwards. Every root clock gate is open while ``scan_en`` is high. The lane chains pass through the partitions and the top chains through the top's own registers. ASAP7's scan flop has only an inverted output, so a chain with an odd number of inverting stages comes out inverted, as the table says.
+
+Since ``scan_en`` changes between shift and capture, the shift mode times it like any other input, with the same budget: it may change from 0 to 4 ns (40% of the period) after the clock's mean arrival at the level's registers. At the top it is timed against ``ring_clk`` as well as ``clk``, because it also reaches the ring's registers. The measured paths give the least time from an edge of ``scan_en`` to the next rising edge of the clock (setup) and from a clock edge to the next edge of ``scan_en`` (hold), both at the level's pins, with the 5% derates and the uncertainty included (``make figures-scan-enable``):
+
+=============== ======= ====== ============= ============ ============== ==============
+level           clock   corner setup (ps)    hold (ps)    setup slack    hold slack
+=============== ======= ====== ============= ============ ============== ==============
+``rqd_lane``    ``clk`` SS     846.8         211.6        4,947.4 ps     -34.2 ps
+``rqd_lane``    ``clk`` FF     532.2         126.8        5,346.9 ps     -21.7 ps
+``rqd_decider`` ``clk`` SS     805.0         186.3        4,998.8 ps     -17.1 ps
+``rqd_decider`` ``clk`` FF     487.0         114.5        5,394.5 ps     -11.6 ps
+=============== ======= ====== ============= ============ ============== ==============
+
+The figures come from the sign-off of run 036's partition databases with ``scan_en`` timed in shift, on sign-off's own extraction. For the lane at SS, ``scan_en`` must therefore change at least 846.8 ps before a rising edge at its ``clk`` pin and at least 211.6 ps after one. The worst setup paths end at ``u_clear/clear_address[6]`` (lane) and ``u_tables/adverse_table[67]`` (decider), at the ends of the buffer chains, and the worst hold paths at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, which sit on the pin's own net.
+
+Both partitions miss hold from ``scan_en`` against their budget. Their ``scan_en`` port has no buffer, so the nearest ``SE`` pins see it within 9 ps (lane) and 26 ps (decider) of the pin at SS, earlier than their own clock arrival plus the hold time and uncertainty, where the budget lets ``scan_en`` change at the mean arrival. Sign-off's electrical check fails on the same port, which needs a buffer now that it switches. The flow leaves ``scan_en``'s paths out of its repair, so neither was found before. The misses are listed as pending. Mending them needs a buffer at each partition's ``scan_en`` port and hold repair of its paths in the flow, and so a rebuild of both partitions.
 
 Partition budgets
 -----------------
@@ -207,7 +222,7 @@ Every port of a partition is registered inside it, and the top registers every s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036.
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036, apart from the partitions' Liberty views and shift constraints, which were written again from run 036's databases once ``scan_en`` was timed in shift.
 
 =========================== ============== ===================================================== ============ =============== ===========
 file                        corner or mode contents                                              lane (bytes) decider (bytes) top (bytes)
@@ -216,14 +231,14 @@ file                        corner or mode contents                             
 ``LEVEL.lef``               all            abstract: pins, obstructions and supply pins          326,687      191,133         1,003,275
 ``LEVEL.v``                 all            netlist without fill, tap and decap cells             4,242,745    4,218,370       4,184,902
 ``LEVEL.pg.v``              all            netlist with supply pins                              5,034,277    4,903,612       5,139,964
-``LEVEL_slow.lib``          SS             timing model                                          147,484      194,177         327,001
-``LEVEL_typical.lib``       TT             timing model                                          147,231      193,800         326,717
-``LEVEL_fast.lib``          FF             timing model                                          147,082      193,682         326,482
+``LEVEL_slow.lib``          SS             timing model                                          147,963      194,656         327,001
+``LEVEL_typical.lib``       TT             timing model                                          147,710      194,279         326,717
+``LEVEL_fast.lib``          FF             timing model                                          147,561      194,161         326,482
 ``LEVEL_slow.spef``         SS             extracted parasitics                                  48,930,848   28,444,617      60,085,293
 ``LEVEL_typical.spef``      TT             extracted parasitics                                  48,930,848   28,444,617      60,085,293
 ``LEVEL_fast.spef``         FF             extracted parasitics                                  48,930,848   28,444,617      60,085,293
 ``LEVEL_func.sdc``          func           constraints                                           62,578       104,863         342,522
-``LEVEL_shift.sdc``         shift          constraints                                           62,689       104,967         343,174
+``LEVEL_shift.sdc``         shift          constraints                                           62,647       104,925         343,174
 ``LEVEL_budgets.txt``       both           port budgets (partitions)                             29,708       48,088
 ``LEVEL_clock_slow.txt``    SS             clock arrival at the top's registers                                               284
 ``LEVEL_clock_typical.txt`` TT             clock arrival at the top's registers                                               298
@@ -240,7 +255,22 @@ A Liberty view is written in a session that has loaded the standard cells of its
 
 The session extracts the routed layout with ``extract_parasitics`` and the platform's ``rcx_patterns.rules``, writes the SPEF and reads it back. ASAP7 has one set of extraction rules, so the three SPEF files of a level are the same. For the lane they match the flow's ``6_final.spef`` line for line apart from the date in the header.
 
-The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read with no mode set, so ``scan_en`` stays free and the model holds the arcs of both modes. In ``func`` the case analysis would remove the setup and hold arcs of ``scan_en``, which the top needs in shift mode. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
+The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read in a mode of its own, ``view``, which is ``func`` with ``scan_en`` free and timed, so that the model holds the arcs of both modes. With no mode set, the flow's false path on ``scan_en`` would leave out its setup and hold arcs, which the top needs in shift mode, and in ``func`` the case analysis would remove them. The views of run 036 and earlier were written with no mode set and have no arc on ``scan_en``. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
+
+Every view must hold a setup and a hold arc from ``scan_en`` to ``clk``, and the top's view to ``ring_clk`` as well. The hand-off checks each view as it is written, prints the arcs to ``logs/CORNER_arcs.txt`` and fails, removing the view, where one is missing. ``make handoff-selftest`` takes these arcs out of a copy of the lane's slow view and expects the check to fail. The partitions' arcs, written from run 036's databases, are (rise and fall, in ps):
+
+=============== ====== ============== ==============
+partition       corner setup          hold
+=============== ====== ============== ==============
+``rqd_lane``    SS     727.4, 761.5   170.7, 190.7
+``rqd_lane``    TT     538.8, 570.0   129.5, 140.6
+``rqd_lane``    FF     438.2, 466.0   108.6, 111.2
+``rqd_decider`` SS     644.3, 672.2   177.6, 196.2
+``rqd_decider`` TT     471.7, 496.0   133.0, 144.6
+``rqd_decider`` FF     379.6, 402.0   110.6, 113.8
+=============== ====== ============== ==============
+
+A hold arc of 190.7 ps means that ``scan_en`` must stay unchanged for that long after a rising edge at the partition's ``clk`` pin. The setup arcs are long because ``scan_en`` reaches the scan flops through chains of buffers, each driving about 20 ``SE`` pins and the next buffer (17 deep in the lane and 16 in the decider, 940 and 894 ps at SS from the pin to the last flop in shift-mode sign-off). The hold arcs are long because some flops hang on the pin's own net (one in the lane and 10 in the decider), so ``scan_en`` reaches them within 9 ps (lane) and 26 ps (decider) at SS.
 
 Every output pin of a written model is given 0 fF. ``write_timing_model`` indexes an output's arcs by the load outside the level, with the level's own wire to the pin already inside the arc (``rqd_lane`` alone at FF reads 176.7 ps to ``upd_data[21]`` with 4 fF on the port, and its table at 4 fF 176.6 ps), and it also gives the pin a capacitance (11.0 fF there) that the timer adds to the net's load at the top. The top then counted the lane's wire twice on every output arc: on release run 031's databases the top read hold from ``u_lane3/upd_data[21]`` into the arbiter at +7.0 ps, flat timing at -13.9 ps, and the same top with the pins at 0 fF at -11.1 ps. Input pins keep their capacitance, which is the load that a driver at the top sees.
 
@@ -289,3 +319,4 @@ Open items
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
 * The lane keeps +1.2 ps of hold at FF alone, and the top +3.8 ps; flat timing across the levels keeps +2.5 ps of setup at SS and +1.2 ps of hold at FF (run 036).
+* With ``scan_en`` timed in shift, both partitions miss hold from it by up to 34.2 ps (lane, SS) and fail sign-off's port buffer check on it (Scan above). The top has not yet been signed off or timed flat with ``scan_en`` timed.

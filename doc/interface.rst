@@ -343,4 +343,4 @@ Every input is registered on entry and every output comes from a register.
 Scan
 ----
 
-Thirteen chains: lane N uses ``scan_in[2N+1:2N]``, the decider 9:8, top logic on ``clk`` 11:10, and the ring's registers 12. In shift mode both clocks run at 100 MHz and ``scan_en`` is 1. Chains are inserted after synthesis, each level on its own; in the RTL the partitions' ``scan_out`` are 0.
+Thirteen chains: lane N uses ``scan_in[2N+1:2N]``, the decider 9:8, top logic on ``clk`` 11:10, and the ring's registers 12. In shift mode both clocks run at 100 MHz and ``scan_en`` is 1 while the chains shift, and 0 for each capture. Chains are inserted after synthesis, each level on its own; in the RTL the partitions' ``scan_out`` are 0.

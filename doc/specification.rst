@@ -175,8 +175,10 @@ Modes
 mode        setting
 =========== ========================================================================
 ``func``    ``scan_en`` 0, ``clk`` at 969.697 ps, ``ring_clk`` at 8 ns
-``shift``   ``scan_en`` 1, both clocks at 100 MHz from the tester
+``shift``   both clocks at 100 MHz from the tester, ``scan_en`` timed as an input
 =========== ========================================================================
+
+The tester holds ``scan_en`` high while the chains shift and lowers it for each capture, so the shift mode times its paths, to every scan flop, to the root gates' test enable and to the ring's registers, against both clocks.
 
 There are 13 scan chains (interface page, Scan). Chains never mix clocks, never leave their level, and never end on a synchroniser's first stage; the reset synchronisers are not scanned. At the top, registers on one clock net (a write gate's words, or the free registers) follow each other in a chain, so that shift paths cross between clock branches only where a chain passes from one group to the next; stitched by placement alone, word-to-word shift paths between write gates missed hold at FF by up to 23.8 ps (run 021).
 
