@@ -75,10 +75,10 @@ signoff-runs: signoff-partition-runs
 
 # The project's own checks on the final databases and netlists. Flat timing reads the
 # sign-off runs' netlists and parasitics.
-signoff-checks: signoff-reset signoff-scan signoff-figures signoff-flat
+signoff-checks: signoff-reset signoff-scan signoff-figures signoff-flat signoff-handoff
 
 signoff-layout-checks:
-	$(MAKE) -j1 -k signoff-reset signoff-scan signoff-figures || echo checks >> $(SIGNOFF_LOGS)/failed
+	$(MAKE) -j1 -k signoff-reset signoff-scan signoff-figures signoff-handoff || echo checks >> $(SIGNOFF_LOGS)/failed
 
 signoff-reset:
 	$(MAKE) --no-print-directory xreset XRESET_RTL_FILES='$(ECO_RTL_FILES)' \
@@ -102,10 +102,18 @@ signoff-figures:
 	done
 	$(MAKE) --no-print-directory figures-power figures-selftest \
 	  FIGURES_TOP_ODB=$(call final_results,rqd_top)/6_final.odb FIGURES_TOP_SPEF=$(call final_results,rqd_top)/6_final.spef
+	for level in rqd_lane rqd_decider rqd_top; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory figures-scan-enable LEVEL=$$level FIGURES_CORNER=$$corner || exit 1; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory figures-scan-enable-selftest LEVEL=rqd_lane
 
 signoff-flat: flat-timing flat-timing-selftest
+
+signoff-handoff: handoff-selftest
 
 .PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-ecos signoff-top-eco \
 	signoff-partition-runs signoff-top-run \
 	signoff-runs signoff-checks signoff-layout-checks signoff-reset \
-	signoff-scan signoff-figures signoff-flat
+	signoff-scan signoff-figures signoff-flat signoff-handoff
