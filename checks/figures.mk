@@ -2,7 +2,7 @@
 
 FIGURES_BUILD := $(BUILD)/checks/figures
 FIGURES := checks/figures
-figures_final = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final
+figures_final = $(BUILD)/$(1)/results/asap7/$(1)/eco/6_final
 
 # The top has no final database yet, so its placed one stands in.
 FIGURES_ODB ?= $(if $(filter rqd_top,$(LEVEL)),$(BUILD)/rqd_top/placed.odb,$(call figures_final,$(LEVEL)).odb)

@@ -91,6 +91,17 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    utl::info FLW 1054 "eco: scan enable, [$inst getName] ([[$inst getMaster] getName]) drives [join [lrange $loads 0 3] {, }][expr {[llength $loads] > 4 ? " and [expr {[llength $loads] - 4}] more" : ""}]"
+  }
+}
 utl::info FLW 1053 "eco: scan enable, $added cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_scan_enable_drc.rpt
