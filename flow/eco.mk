@@ -1,8 +1,9 @@
-# Functional ECO on the routed top: the ring's configuration write in core reset
+# ECOs on the released routed databases, each into the flow variant eco beside them: the
+# ring's configuration write in core reset on the top, and the scan enable on each partition
 #
-# The released RTL and flow stay as they are and rebuild the released top (top-backend).
-# The fix is a patch of the RTL in eco/, applied to a copy, and the ECO is a script on the
-# released routed database. The patched top goes to the flow variant eco beside it.
+# The released RTL and flow stay as they are and rebuild the released databases. The ring
+# fix is a patch of the RTL in eco/, applied to a copy, and each ECO is a script on a copy
+# of the released database.
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -11,8 +12,9 @@ ECO_RTL_PATCHES ?= eco/ring_write_reset_rtl.patch
 ECO_BENCH_PATCHES ?= eco/ring_write_reset_bench.patch
 ECO_RTL_FILES = $(if $(ECO_RTL_PATCHES),$(shell sed -n 's|^+++ b/\(rtl/\S*\).*|$(ECO_SOURCE)/\1|p' $(ECO_RTL_PATCHES)))
 
-# The released top's final netlist and DEF, built from the released RTL and flow
-ECO_RELEASED_SUMS := eco/released.sha256
+# Each ECO starts from the released level's final netlist and DEF, as the released RTL and
+# flow build them (eco/LEVEL.sha256).
+eco_released_check = cd $(call partition_results,$(1),base) && sha256sum --check --strict $(abspath eco/$(1).sha256)
 
 # Patched copies of the RTL and bench, and the design file that names them. With
 # ECO_RTL_PATCHES empty the copy holds the released RTL with the new bench, which must fail.
@@ -33,10 +35,6 @@ eco-synth: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 eco-synth: eco-source
 	$(TOP_ORFS) WORK_HOME=$(abspath $(ECO_SYNTH)) VERILOG_FILES='$(ECO_VERILOG)' synth
 
-# The released database must be the one the release was signed off on.
-eco-released-check:
-	cd $(TOP_RESULTS) && sha256sum --check --strict $(abspath $(ECO_RELEASED_SUMS))
-
 # The partitions' GDS come from their own ECO (below).
 TOP_ECO_PARTITION_GDS = $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partition_results,$(name),eco))/6_final.gds)
 
@@ -44,7 +42,8 @@ TOP_ECO_PARTITION_GDS = $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partit
 # the final report, GDS and corner reports follow as after the flow's own ECO rounds.
 ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 eco-top: TOP_VIEWS = $(TOP_FINAL_VIEWS)
-eco-top: eco-released-check
+eco-top:
+	$(call eco_released_check,rqd_top)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/rqd_top/eco $(TOP_BUILD)/reports/asap7/rqd_top/eco
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
@@ -58,7 +57,7 @@ eco-top: eco-released-check
 
 eco: eco-synth eco-top
 
-.PHONY: eco eco-source eco-synth eco-released-check eco-top
+.PHONY: eco eco-source eco-synth eco-top
 
 # Scan enable ECO on each routed partition (flow/backend/eco_scan_enable.tcl), into the
 # variant eco beside the released database: a port buffer on scan_en and hold repair of its
@@ -69,6 +68,7 @@ ECO_HOLD_MARGIN ?= 5
 define eco_partition_targets
 eco-$(1): BACKEND_VARIANT = eco
 eco-$(1): $(PLATFORM_COPY)/fakeregfile_128x64_typical.lib
+	$$(call eco_released_check,$(2))
 	rm -rf $(call partition_results,$(2),eco) $(BUILD)/$(2)/logs/asap7/$(2)/eco $(BUILD)/$(2)/reports/asap7/$(2)/eco
 	mkdir -p $(call partition_results,$(2),eco)
 	cp $(addprefix $(call partition_results,$(2),base)/,6_final.odb 6_final.spef 6_1_fill.sdc) $(call partition_results,$(2),eco)/
