@@ -16,13 +16,13 @@ flat_blocks = $(foreach block,$(flat_blocks_$(FLAT_TOP)),$(subst =, ,$(block)))
 flat_modules = $(sort $(foreach block,$(flat_blocks_$(FLAT_TOP)),$(word 2,$(subst =, ,$(block)))))
 
 # Netlist and parasitics of a level from its sign-off outputs (FLAT_SOURCE=signoff), the flow's
-# results (flow) or the hand-off views (handoff). FLAT_NETLIST_LEVEL and FLAT_SPEF_LEVEL_CORNER
+# results after the ECOs (flow) or the hand-off views (handoff). FLAT_NETLIST_LEVEL and FLAT_SPEF_LEVEL_CORNER
 # name other files. $(1) level, $(2) corner
 flat_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
-flat_netlist_flow = $(call partition_results,$(1),base)/6_final.v
+flat_netlist_flow = $(call partition_results,$(1),eco)/6_final.v
 flat_netlist_handoff = $(HANDOFF)/$(1)/$(1).v
 flat_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
-flat_spef_flow = $(call partition_results,$(1),base)/6_final.spef
+flat_spef_flow = $(call partition_results,$(1),eco)/6_final.spef
 flat_spef_handoff = $(HANDOFF)/$(1)/$(1)_$(2).spef
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(call flat_netlist_$(FLAT_SOURCE),$(1)))
 flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(call flat_spef_$(FLAT_SOURCE),$(1),$(2)))

@@ -190,15 +190,15 @@ Since ``scan_en`` changes between shift and capture, the shift mode times it lik
 =============== ======= ====== ============= ============ ============== ==============
 level           clock   corner setup (ps)    hold (ps)    setup slack    hold slack
 =============== ======= ====== ============= ============ ============== ==============
-``rqd_lane``    ``clk`` SS     846.8         211.6        4,947.4 ps     -34.2 ps
-``rqd_lane``    ``clk`` FF     532.2         126.8        5,346.9 ps     -21.7 ps
-``rqd_decider`` ``clk`` SS     805.0         186.3        4,998.8 ps     -17.1 ps
-``rqd_decider`` ``clk`` FF     487.0         114.5        5,394.5 ps     -11.6 ps
+``rqd_lane``    ``clk`` SS     915.8         150.6        4,878.4 ps     26.9 ps
+``rqd_lane``    ``clk`` FF     563.6         99.2         5,315.3 ps     5.8 ps
+``rqd_decider`` ``clk`` SS     845.3         150.5        4,958.4 ps     18.9 ps
+``rqd_decider`` ``clk`` FF     505.1         99.0         5,376.2 ps     3.9 ps
 =============== ======= ====== ============= ============ ============== ==============
 
-The figures come from the sign-off of run 036's partition databases with ``scan_en`` timed in shift, on sign-off's own extraction. For the lane at SS, ``scan_en`` must therefore change at least 846.8 ps before a rising edge at its ``clk`` pin and at least 211.6 ps after one. The worst setup paths end at ``u_clear/clear_address[6]`` (lane) and ``u_tables/adverse_table[67]`` (decider), at the ends of the buffer chains, and the worst hold paths at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, which sit on the pin's own net.
+The figures come from the partitions' final databases after their scan enable ECO, with the flow's extraction (run 037). For the lane at SS, ``scan_en`` must therefore change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. The worst setup paths end at ``u_clear/clear_address[6]`` (lane) and ``u_tables/adverse_table[67]`` (decider), at the ends of the buffer chains, and the worst hold paths at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, the ``SE`` pins nearest the port.
 
-Both partitions miss hold from ``scan_en`` against their budget. Their ``scan_en`` port has no buffer, so the nearest ``SE`` pins see it within 9 ps (lane) and 26 ps (decider) of the pin at SS, earlier than their own clock arrival plus the hold time and uncertainty, where the budget lets ``scan_en`` change at the mean arrival. Sign-off's electrical check fails on the same port, which needs a buffer now that it switches. The flow leaves ``scan_en``'s paths out of its repair, so neither was found before. The misses are listed as pending. Mending them needs a buffer at each partition's ``scan_en`` port and hold repair of its paths in the flow, and so a rebuild of both partitions.
+The released partitions missed hold from ``scan_en`` against this budget, by 34.2 ps (lane) and 17.1 ps (decider) at SS in sign-off, and failed sign-off's electrical check on the port, which had no buffer. Their ``scan_en`` port drove ``SE`` pins directly, and the flow leaves ``scan_en``'s paths out of its repair, so neither was found before it was timed in shift. The scan enable ECO on each routed partition adds a buffer at the port and repairs hold in shift (Sensa-RQD design review, Release 1.1); the top's own paths are given in the release's run record.
 
 Partition budgets
 -----------------
@@ -222,7 +222,7 @@ Every port of a partition is registered inside it, and the top registers every s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036, apart from the partitions' Liberty views and shift constraints, which were written again from run 036's databases once ``scan_en`` was timed in shift.
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database after its ECO (``build/LEVEL/results/asap7/LEVEL/eco/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036, apart from the partitions' Liberty views and shift constraints, which were written again from run 036's databases once ``scan_en`` was timed in shift, before the partitions' ECOs.
 
 =========================== ============== ===================================================== ============ =============== ===========
 file                        corner or mode contents                                              lane (bytes) decider (bytes) top (bytes)
@@ -257,20 +257,20 @@ The session extracts the routed layout with ``extract_parasitics`` and the platf
 
 The model is written from a copy of the level's SDC without ``set_driving_cell``, because ``write_timing_model`` would add the input driver's delay to every arc. The copy is read in a mode of its own, ``view``, which is ``func`` with ``scan_en`` free and timed, so that the model holds the arcs of both modes. With no mode set, the flow's false path on ``scan_en`` would leave out its setup and hold arcs, which the top needs in shift mode, and in ``func`` the case analysis would remove them. The views of run 036 and earlier were written with no mode set and have no arc on ``scan_en``. Clocks are propagated, so each arc contains the partition's own insertion delay. The SDC's derates do not enter the model (a lane model written without them was identical), and the top's 5% applies to the model's arcs as to any cell's. The copy of the SDC is kept in ``logs/``.
 
-Every view must hold a setup and a hold arc from ``scan_en`` to ``clk``, and the top's view to ``ring_clk`` as well. The hand-off checks each view as it is written, prints the arcs to ``logs/CORNER_arcs.txt`` and fails, removing the view, where one is missing. ``make handoff-selftest`` takes these arcs out of a copy of the lane's slow view and expects the check to fail. The partitions' arcs, written from run 036's databases, are (rise and fall, in ps):
+Every view must hold a setup and a hold arc from ``scan_en`` to ``clk``, and the top's view to ``ring_clk`` as well. The hand-off checks each view as it is written, prints the arcs to ``logs/CORNER_arcs.txt`` and fails, removing the view, where one is missing. ``make handoff-selftest`` takes these arcs out of a copy of the lane's slow view and expects the check to fail. The partitions' arcs, written from the released databases (run 036's and run 037's, which are equal) and from the same partitions after their scan enable ECO (run 037), are (rise and fall, in ps):
 
-=============== ====== ============== ==============
-partition       corner setup          hold
-=============== ====== ============== ==============
-``rqd_lane``    SS     727.4, 761.5   170.7, 190.7
-``rqd_lane``    TT     538.8, 570.0   129.5, 140.6
-``rqd_lane``    FF     438.2, 466.0   108.6, 111.2
-``rqd_decider`` SS     644.3, 672.2   177.6, 196.2
-``rqd_decider`` TT     471.7, 496.0   133.0, 144.6
-``rqd_decider`` FF     379.6, 402.0   110.6, 113.8
-=============== ====== ============== ==============
+=============== ====== ============== ============== ============== ==============
+partition       corner setup          hold           setup, ECO     hold, ECO
+=============== ====== ============== ============== ============== ==============
+``rqd_lane``    SS     727.4, 761.5   170.7, 190.7   800.1, 842.1   112.0, 114.8
+``rqd_lane``    TT     538.8, 570.0   129.5, 140.6   588.3, 622.8   87.8, 93.3
+``rqd_lane``    FF     438.2, 466.0   108.6, 111.2   474.4, 503.6   72.2, 79.2
+``rqd_decider`` SS     644.3, 672.2   177.6, 196.2   732.4, 757.8   120.8, 132.9
+``rqd_decider`` TT     471.7, 496.0   133.0, 144.6   528.2, 552.3   94.9, 103.7
+``rqd_decider`` FF     379.6, 402.0   110.6, 113.8   419.1, 442.0   78.0, 84.9
+=============== ====== ============== ============== ============== ==============
 
-A hold arc of 190.7 ps means that ``scan_en`` must stay unchanged for that long after a rising edge at the partition's ``clk`` pin. The setup arcs are long because ``scan_en`` reaches the scan flops through chains of buffers, each driving about 20 ``SE`` pins and the next buffer (17 deep in the lane and 16 in the decider, 940 and 894 ps at SS from the pin to the last flop in shift-mode sign-off). The hold arcs are long because some flops hang on the pin's own net (one in the lane and 10 in the decider), so ``scan_en`` reaches them within 9 ps (lane) and 26 ps (decider) at SS.
+A hold arc of 114.8 ps means that ``scan_en`` must stay unchanged for that long after a rising edge at the partition's ``clk`` pin. The setup arcs are long because ``scan_en`` reaches the scan flops through chains of buffers, each driving about 20 ``SE`` pins and the next buffer (17 deep in the lane and 16 in the decider, 940 and 894 ps at SS from the pin to the last flop in shift-mode sign-off). Before the ECO the hold arcs were long because some flops hung on the pin's own net (one in the lane and 10 in the decider), so ``scan_en`` reached them within 9 ps (lane) and 26 ps (decider) at SS. The ECO's port buffer, and in the lane one delay buffer ahead of it, delay every path from the pin: at SS the hold arcs fall by 57 to 76 ps and the setup arcs grow by 73 to 88 ps.
 
 Every output pin of a written model is given 0 fF. ``write_timing_model`` indexes an output's arcs by the load outside the level, with the level's own wire to the pin already inside the arc (``rqd_lane`` alone at FF reads 176.7 ps to ``upd_data[21]`` with 4 fF on the port, and its table at 4 fF 176.6 ps), and it also gives the pin a capacitance (11.0 fF there) that the timer adds to the net's load at the top. The top then counted the lane's wire twice on every output arc: on release run 031's databases the top read hold from ``u_lane3/upd_data[21]`` into the arbiter at +7.0 ps, flat timing at -13.9 ps, and the same top with the pins at 0 fF at -11.1 ps. Input pins keep their capacitance, which is the load that a driver at the top sees.
 

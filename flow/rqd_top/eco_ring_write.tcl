@@ -6,11 +6,9 @@
 # set, the enables of the held address and data, and the request. One OR2 of that net
 # with the link reset register's QN, put between the gate and its loads, gives exactly the
 # patched RTL's take. Only the new cell is placed, in filler sites next to the old gate,
-# and only the nets whose pins changed lose their wires. The trunk's nets are held as
-# special wiring while the router runs (route_hold.tcl).
+# and only the nets whose pins changed lose their wires.
 
 source [file join [file dirname [info script]] eco_common.tcl]
-source [file join [file dirname [info script]] route_hold.tcl]
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 utl::info FLW 1030 [format "eco: ring write, before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
@@ -193,15 +191,11 @@ set micron [$block getDbUnitsPerMicron]
 utl::info FLW 1038 [format "eco: ring write, new gate at (%.3f, %.3f) um, %.2f um from the take gate, in place of %d fillers" \
   [expr {double($x) / $micron}] [expr {double($y) / $micron}] [expr {double($distance) / $micron}] [llength $covered]]
 
-# Trunk held, then the edit under incremental global routing
+# The edit under incremental global routing
+# The trunk is not held: with its held shapes the router stopped after routing on a pin
+# without a preferred access point (DRT-0300), and every trunk net's pins lie above
+# y = 60 um, where the changed nets end below y = 58 um near the ring.
 source $::env(PLATFORM_DIR)/fastroute.tcl
-set trunk {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk $net
-  }
-}
-set held [hold_nets $trunk $::env(RESULTS_DIR)/6_eco_ring_write_hold.def]
 global_route -start_incremental
 
 foreach inst $covered {
@@ -218,7 +212,6 @@ $output connect $raw
 [$gate findITerm A] connect $raw
 [$gate findITerm B] connect $link_low
 [$gate findITerm Y] connect $take_low
-check_placement -verbose
 
 # What the change upsets
 # The new nets are estimated from placement and the rest keep their extracted parasitics.
@@ -257,9 +250,6 @@ foreach net [list $take_low $link_low] {
 utl::info FLW 1042 "eco: ring write, $rerouted nets lose their wires, [$raw getName] is new"
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_ring_write_drc.rpt
-release_nets $held
-file delete $::env(RESULTS_DIR)/6_eco_ring_write_hold.def
-
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_supplies.tcl]
 check_placement -verbose
