@@ -6,7 +6,8 @@
 # set, the enables of the held address and data, and the request. One OR2 of that net
 # with the link reset register's QN, put between the gate and its loads, gives exactly the
 # patched RTL's take. Only the new cell is placed, in filler sites next to the old gate,
-# and only the nets whose pins changed lose their wires.
+# and only the nets whose pins changed lose their wires. As in the electrical round, the
+# fillers come out while the router runs.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 set setup_before [sta::worst_slack -max -corner slow]
@@ -191,16 +192,16 @@ set micron [$block getDbUnitsPerMicron]
 utl::info FLW 1038 [format "eco: ring write, new gate at (%.3f, %.3f) um, %.2f um from the take gate, in place of %d fillers" \
   [expr {double($x) / $micron}] [expr {double($y) / $micron}] [expr {double($distance) / $micron}] [llength $covered]]
 
-# The edit under incremental global routing
-# The trunk is not held: with its held shapes the router stopped after routing on a pin
-# without a preferred access point (DRT-0300), and every trunk net's pins lie above
-# y = 60 um, where the changed nets end below y = 58 um near the ring.
+# The edit under incremental global routing, with the fillers out
+# With the fillers in place the router rerouted 295 nets, 13 clock nets among them, and left
+# an open on clk_trunk_u_lane3. Holding the trunk (route_hold.tcl) stopped the router on a
+# pin without a preferred access point (DRT-0300) with the fillers in place, and without
+# them OpenROAD crashed on exit after writing the database. No trunk net's pins come below
+# y = 60 um, and the changed nets end below y = 58 um near the ring.
+remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
-foreach inst $covered {
-  odb::dbInst_destroy $inst
-}
 set gate [odb::dbInst_create $block $master eco_ring_take_gate]
 $gate setOrient $orient
 $gate setLocation $x $y

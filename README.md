@@ -12,9 +12,20 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
     SIGNOFF PASS rqd_decider: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rqd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Every project check passed in the same run: the four-state reset simulation (RTL and the synthesised netlists of all three levels), the scan shift simulation through every chain of the final netlists of all three levels, flat timing across the levels, and the figure scripts (utilisation, hold buffers, SLVT, idle power, tap report, clock across levels); each fails on its planted fault. The lock check has nothing to compare in a clone that stands alone; `signoff lock` in the working repository at that commit passes. `signoff/pending` is empty.
+Every project check passed in the same run: the four-state reset simulation (RTL and the synthesised netlists of all three levels), the scan shift simulation through every chain of the final netlists of all three levels, flat timing across the levels, and the figure scripts (utilisation, hold buffers, SLVT, idle power, tap report, clock across levels); each fails on its planted fault. The lock check has nothing to compare in a clone that stands alone; `signoff lock` in the working repository at that commit passes.
 
-Release 1.0 (commit e56b94a, run 031) was not signed off: its top failed sign-off's routing check on three Rect Only markers at the `clk` pin, and flat timing failed hold at FF by 13.9 ps. Runs 032 to 035 (runs/033-partition-views-and-flat-hold.rst) found both causes: the pin is now as wide as the trunk's wire, and the partitions' timing views, which counted each output's wire twice and gave one late clock-to-output arc, are written with output pins at 0 fF, measured clock-to-output tables and the clock pin's transition.
+**Release 1.1 is not signed off yet.** It adds three fixes to that design (Sensa-RQD design review, Release 1.1), each as an ECO on the released routed databases, so that the released RTL and flow still rebuild them unchanged:
+
+* The ring's configuration node took table writes while the core was in reset and set their done bit, and those writes never reached the decider. The fix (`eco/ring_write_reset_rtl.patch`) takes a write only while the ring sees the core out of reset. It is one OR2 on the routed top (`flow/rqd_top/eco_ring_write.tcl`).
+* `scan_en` is now timed in shift at every level, in the partitions' views and in flat timing. Timed, it missed hold in both partitions (-34.2 ps in the lane and -17.1 ps in the decider at SS) and had no port buffer there. The scan enable ECO (`flow/backend/eco_scan_enable.tcl`) adds the port buffer and repairs hold in shift.
+* The partitions' timing views carried no arc from `scan_en`; they now do, and the hand-off fails on a view without them.
+
+The ECOs were run on a rebuild of the released databases (run 037, runs/037-release-1.1-ecos.rst), whose figures equal run 036's. There the patched levels passed the checks listed in that record. The one `make signoff` of a release 1.1 commit from a clean checkout, which names the release, has not been run. `make signoff` now builds the released databases, runs the ECOs on copies of them and signs off the results (`signoff/NAME_eco.toml`). Its duration depends on the machine (run 036 took 4 h 31 min without the ECOs), so it is best started at the beginning of a working day.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | e56b94a | 031 | not signed off: the top failed sign-off's routing check on three Rect Only markers at the `clk` pin, and flat timing failed hold at FF by 13.9 ps; both were mended by commit ca2751f, signed off in run 036 |
+| 1.1 | not yet named | none yet | not signed off: the ECOs and the scan enable's timing have passed on a working build (run 037); its clean `make signoff` has not been run |
 
 The repository contains the RTL (frozen at d096b64), the testbench and reference model, the constraints of both modes, the flow scripts of every level (synthesis, scan, floorplan, power grid, placement, H-tree and clock tree, routing, ECO), the sign-off configurations and the project's own checks. `make signoff` rebuilds every database, and `make handoff` and `make budgets` write the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode, budgets, the top's clock arrivals and tap report), listed in the integration notes (Sensa-RQD integration notes, Hand-off views).
 
@@ -49,7 +60,8 @@ The Murphi models of the lane pass (`make model`, outside CI).
 
 ## Known gaps
 
-* Flat timing passes with thin margins in run 036: setup +2.5 ps at SS and hold +1.2 ps at FF. The worst flat hold is the lane's own path (+1.2 ps at FF alone), so the lane keeps no hold margin for flat analysis beyond it.
+* Release 1.1 is not signed off: its one clean `make signoff` has not been run, so its ECOs, the partitions' views with `scan_en` arcs and the new shift-mode timing rest on the working build of run 037, where the top's drc, lvs, gatesim, power and ir checks were not run after the ring write ECO (runs/037-release-1.1-ecos.rst).
+* Flat timing passes with thin margins in run 036: setup +2.5 ps at SS and hold +1.2 ps at FF. The worst flat hold is the lane's own path (+1.2 ps at FF alone), so the lane keeps no hold margin for flat analysis beyond it. The lane's scan enable ECO puts a hold buffer into that path (+7.9 ps at FF alone in run 037).
 * The flat session keeps only the top's piece of a net that crosses a partition's edge, which reads those outputs a little early (checks, Flat timing across levels).
 * The partitions' timing views measure the clock-to-output arcs (early in the fast view, late in the slow and typical views); the inputs' setup and hold arcs are the model's own and are not measured. The fast view reads setup with early arcs and the slow view hold with late ones; flat timing is the check for both.
 * Eight mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; the testbench's list of survivors (Surviving mutants) gives the reason for each.
@@ -70,11 +82,11 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes `rqd_lane` through global placement from a clean build, runs `signoff run --early` on every level, and holds the placed lane and its flow settings to the floorplan and scan targets.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on every level (the top's with the ring write patch and the `faults` check, which must see the bench fail on the released RTL), takes `rqd_lane` through global placement from a clean build, runs `signoff run --early` on every level, and holds the placed lane and its flow settings to the floorplan and scan targets.
 
 | command | what it does |
 |---|---|
-| `make signoff` | every level from a clean build to GDS, its hand-off views, the sign-off command at every level, then the project's own checks (hours, outside CI) |
+| `make signoff` | the released levels from a clean build to GDS, the ECOs on copies of them, the hand-off views, the sign-off command at every level on the ECOs' results, then the project's own checks (hours, outside CI) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | model-checks the lane's message rules and pipeline (outside CI) |
 | `make lane-place`, `make decider-place`, `make top-place` | synthesis, floorplan and placement of a level under `build/` |
@@ -84,5 +96,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, 
 | `make xreset`, `make scan-shift LEVEL=rqd_lane` | the project's own reset and scan checks |
 | `make flat-timing`, `make figures LEVEL=...`, `make figures-power`, `make figures-clock`, `make top-tap-report` | flat timing and the figures that sign-off does not measure |
 | `make top-eco-nets ECO_NETS='...'` | routes the named nets of the routed top again with every other trunk net held (outside the flow) |
+| `make eco-lane`, `make eco-decider` | the scan enable ECO on a copy of the released partition (flow variant `eco`) |
+| `make eco` | the patched RTL's copy and synthesis, and the ring write ECO on a copy of the released top (flow variant `eco`) |
+| `make figures-scan-enable LEVEL=... FIGURES_CORNER=...`, `make handoff-selftest` | the worst `scan_en` paths of a level in shift, and the check that every view holds `scan_en`'s arcs |
 
 `build/` is a working folder and is not committed.
