@@ -39,8 +39,8 @@ reason = "the top's own scan flops are swapped in and chained after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "both resets are asynchronous pins, each released through a two-stage synchroniser in each domain"
+modes = ["func", "shift"]
+reason = "both resets are asynchronous pins, each released through a two-stage synchroniser in each domain; the synchronisers are not scanned, so shift, where scan_en is timed and not held, sees the same eight crossings as func"
 
 # A feed word carries 43 bits of message in its 128 (interface specification, Feed message).
 [[allow]]
