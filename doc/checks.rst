@@ -135,7 +135,19 @@ fast     func     293.8 ps      1.2 ps       8,726      0             0         
 fast     shift    5,346.8 ps    -21.7 ps     12,582     0             15           5,346.8 ps    -21.7 ps
 ======== ======== ============= ============ ========== ============= ============ ============= ============
 
-The check fails on the lane's hold from ``scan_en``, the same miss as in its sign-off (integration notes, section Scan). The 3,856 endpoints that shift gains are the scan flops' ``SE`` pins. All three self-tests failed for their own reasons on the same databases, the third with ``scan_en has no timed setup or hold path in shift`` in both shift sessions.
+The whole design on the same partitions and the top rebuilt from commit 5130a36 (``FLAT_SOURCE=flow``, about 2.5 minutes a session) gave the ``func`` rows of run 036 to the tenth of a picosecond, and in shift:
+
+======== ======== ============= ============ ========== ============= ============ ============= ============
+corner   mode     setup         hold         endpoints  failing setup failing hold ``scan_en``   ``scan_en``
+                                                                                   setup         hold
+======== ======== ============= ============ ========== ============= ============ ============= ============
+slow     shift    2,041.0 ps    -9.4 ps      75,595     0             22           2,041.0 ps    -9.4 ps
+fast     shift    3,623.7 ps    -18.3 ps     75,595     0             73           3,623.7 ps    -18.3 ps
+======== ======== ============= ============ ========== ============= ============ ============= ============
+
+Every failing path runs from ``scan_en`` into the FIFO words of crossbar slice 0, as in the top's sign-off. The partitions' own near-pin flops pass here, because the top's buffer chains bring ``scan_en`` to their pins 652 ps or more after its own pin at FF (lanes 0 and 1; 1.1 to 1.3 ns for the decider and lanes 2 and 3).
+
+The lane alone fails on its hold from ``scan_en``, the same miss as in its sign-off (integration notes, section Scan). The 3,856 endpoints that shift gains are the scan flops' ``SE`` pins. All three self-tests failed for their own reasons on the same databases, the third with ``scan_en has no timed setup or hold path in shift`` in both shift sessions.
 
 Earlier, the whole design was timed flat on the sign-off outputs of all three levels (lane run 104, decider run 019, top run 020 after its ECO), about 75 s a session:
 

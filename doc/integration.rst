@@ -194,11 +194,19 @@ level           clock   corner setup (ps)    hold (ps)    setup slack    hold sl
 ``rqd_lane``    ``clk`` FF     532.2         126.8        5,346.9 ps     -21.7 ps
 ``rqd_decider`` ``clk`` SS     805.0         186.3        4,998.8 ps     -17.1 ps
 ``rqd_decider`` ``clk`` FF     487.0         114.5        5,394.5 ps     -11.6 ps
+``rqd_top``     ``clk`` SS     3,245.4       469.1        2,239.0 ps     -22.8 ps
+``rqd_top``     ``clk`` FF     2,012.3       282.5        3,681.3 ps     -15.3 ps
+``rqd_top``     ``ring`` SS    3,358.0       -1,873.0     2,519.1 ps     1,978.5 ps
+``rqd_top``     ``ring`` FF    1,974.8       -1,180.0     3,954.6 ps     1,241.1 ps
 =============== ======= ====== ============= ============ ============== ==============
 
-The figures come from the sign-off of run 036's partition databases with ``scan_en`` timed in shift, on sign-off's own extraction. For the lane at SS, ``scan_en`` must therefore change at least 846.8 ps before a rising edge at its ``clk`` pin and at least 211.6 ps after one. The worst setup paths end at ``u_clear/clear_address[6]`` (lane) and ``u_tables/adverse_table[67]`` (decider), at the ends of the buffer chains, and the worst hold paths at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, which sit on the pin's own net.
+The figures come from the sign-off of run 036's partition databases, and of the top rebuilt from commit 5130a36 on those partitions' views, with ``scan_en`` timed in shift, on sign-off's own extraction. ``ring`` stands for ``ring_clk``. For the lane at SS, ``scan_en`` must change at least 846.8 ps before a rising edge at its ``clk`` pin and at least 211.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 469.1 ps after a rising edge of ``clk`` and at least 3,245.4 ps before the next one, and at least 3,358.0 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
+
+The worst setup paths end at ``u_clear/clear_address[6]`` (lane), ``u_tables/adverse_table[67]`` (decider) and the ``scan_en`` pin of ``u_lane3`` (top, with the lane's own setup arc), at the ends of the buffer chains; at the top ``scan_en`` takes 2.8 ns at SS to reach ``u_lane3``. On ``ring_clk`` the worst setup path ends at ``u_ring.u_status_node.out_frame[29]``. The worst hold paths end at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, which sit on the partitions' pin nets, and at the top at ``g_lane_path[0].u_slice.g_entry[13].word[37]``.
 
 Both partitions miss hold from ``scan_en`` against their budget. Their ``scan_en`` port has no buffer, so the nearest ``SE`` pins see it within 9 ps (lane) and 26 ps (decider) of the pin at SS, earlier than their own clock arrival plus the hold time and uncertainty, where the budget lets ``scan_en`` change at the mean arrival. Sign-off's electrical check fails on the same port, which needs a buffer now that it switches. The flow leaves ``scan_en``'s paths out of its repair, so neither was found before. The misses are listed as pending. Mending them needs a buffer at each partition's ``scan_en`` port and hold repair of its paths in the flow, and so a rebuild of both partitions.
+
+The top misses hold from ``scan_en`` as well, by 22.8 ps at SS and 15.3 ps at FF, on the 75 FIFO words of crossbar slice 0. These see the clock behind their write gates, later than the mean arrival that the budget counts from, and ``scan_en`` reaches them 71 ps after its pin. Flat timing reads -9.4 and -18.3 ps on the same words, since its mean arrival also counts the partitions' registers. This miss is pending too, and needs hold repair of ``scan_en``'s paths at the top.
 
 Partition budgets
 -----------------
@@ -222,7 +230,7 @@ Every port of a partition is registered inside it, and the top registers every s
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036, apart from the partitions' Liberty views and shift constraints, which were written again from run 036's databases once ``scan_en`` was timed in shift.
+``make handoff`` writes the views of every level into ``build/handoff/LEVEL/`` from that level's routed database (``build/LEVEL/results/asap7/LEVEL/base/6_final.odb``), and ``make handoff-lane``, ``handoff-decider`` and ``handoff-top`` write one level each. Every file of a level comes from the same database, and the top's from the database that sign-off judged. Each Liberty view, SDC and clock arrival file is written by OpenROAD in a session of its own, and the sessions' logs are kept in ``logs/``. The sizes are those of run 036, apart from the Liberty views and the partitions' shift constraints, which were written again from the same databases once ``scan_en`` was timed in shift.
 
 =========================== ============== ===================================================== ============ =============== ===========
 file                        corner or mode contents                                              lane (bytes) decider (bytes) top (bytes)
@@ -231,9 +239,9 @@ file                        corner or mode contents                             
 ``LEVEL.lef``               all            abstract: pins, obstructions and supply pins          326,687      191,133         1,003,275
 ``LEVEL.v``                 all            netlist without fill, tap and decap cells             4,242,745    4,218,370       4,184,902
 ``LEVEL.pg.v``              all            netlist with supply pins                              5,034,277    4,903,612       5,139,964
-``LEVEL_slow.lib``          SS             timing model                                          147,963      194,656         327,001
-``LEVEL_typical.lib``       TT             timing model                                          147,710      194,279         326,717
-``LEVEL_fast.lib``          FF             timing model                                          147,561      194,161         326,482
+``LEVEL_slow.lib``          SS             timing model                                          147,963      194,656         327,977
+``LEVEL_typical.lib``       TT             timing model                                          147,710      194,279         327,693
+``LEVEL_fast.lib``          FF             timing model                                          147,561      194,161         327,458
 ``LEVEL_slow.spef``         SS             extracted parasitics                                  48,930,848   28,444,617      60,085,293
 ``LEVEL_typical.spef``      TT             extracted parasitics                                  48,930,848   28,444,617      60,085,293
 ``LEVEL_fast.spef``         FF             extracted parasitics                                  48,930,848   28,444,617      60,085,293
@@ -319,4 +327,4 @@ Open items
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
 * The lane keeps +1.2 ps of hold at FF alone, and the top +3.8 ps; flat timing across the levels keeps +2.5 ps of setup at SS and +1.2 ps of hold at FF (run 036).
-* With ``scan_en`` timed in shift, both partitions miss hold from it by up to 34.2 ps (lane, SS) and fail sign-off's port buffer check on it (Scan above). The top has not yet been signed off or timed flat with ``scan_en`` timed.
+* With ``scan_en`` timed in shift, both partitions miss hold from it by up to 34.2 ps (lane, SS) and fail sign-off's port buffer check on it, and the top misses hold from it by 22.8 ps at SS (Scan above).
