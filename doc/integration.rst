@@ -187,20 +187,20 @@ In shift mode both clocks run at 100 MHz. ``scan_en`` is high while the chains s
 
 Since ``scan_en`` changes between shift and capture, the shift mode times it like any other input, with the same budget: it may change from 0 to 4 ns (40% of the period) after the clock's mean arrival at the level's registers. At the top it is timed against ``ring_clk`` as well as ``clk``, because it also reaches the ring's registers. The measured paths give the least time from an edge of ``scan_en`` to the next rising edge of the clock (setup) and from a clock edge to the next edge of ``scan_en`` (hold), both at the level's pins, with the 5% derates and the uncertainty included (``make figures-scan-enable``):
 
-=============== ======= ====== ============= ============ ============== ==============
-level           clock   corner setup (ps)    hold (ps)    setup slack    hold slack
-=============== ======= ====== ============= ============ ============== ==============
-``rqd_lane``    ``clk`` SS     915.8         150.6        4,878.4 ps     26.9 ps
-``rqd_lane``    ``clk`` FF     563.6         99.2         5,315.3 ps     5.8 ps
-``rqd_decider`` ``clk`` SS     845.3         150.5        4,958.4 ps     18.9 ps
-``rqd_decider`` ``clk`` FF     505.1         99.0         5,376.2 ps     3.9 ps
-``rqd_top``     ``clk`` SS     3,245.4       469.1        2,239.0 ps     -22.8 ps
-``rqd_top``     ``clk`` FF     2,012.3       282.5        3,681.3 ps     -15.3 ps
-``rqd_top``     ``ring`` SS    3,358.0       -1,873.0     2,519.1 ps     1,978.5 ps
-``rqd_top``     ``ring`` FF    1,974.8       -1,180.0     3,954.6 ps     1,241.1 ps
-=============== ======= ====== ============= ============ ============== ==============
+=============== ============ ====== ============= ============ ============== ==============
+level           clock        corner setup (ps)    hold (ps)    setup slack    hold slack
+=============== ============ ====== ============= ============ ============== ==============
+``rqd_lane``    ``clk``      SS     915.8         150.6        4,878.4 ps     26.9 ps
+``rqd_lane``    ``clk``      FF     563.6         99.2         5,315.3 ps     5.8 ps
+``rqd_decider`` ``clk``      SS     845.3         150.5        4,958.4 ps     18.9 ps
+``rqd_decider`` ``clk``      FF     505.1         99.0         5,376.2 ps     3.9 ps
+``rqd_top``     ``clk``      SS     3,245.4       469.1        2,239.0 ps     -22.8 ps
+``rqd_top``     ``clk``      FF     2,012.3       282.5        3,681.3 ps     -15.3 ps
+``rqd_top``     ``ring_clk`` SS     3,358.0       -1,873.0     2,519.1 ps     1,978.5 ps
+``rqd_top``     ``ring_clk`` FF     1,974.8       -1,180.0     3,954.6 ps     1,241.1 ps
+=============== ============ ====== ============= ============ ============== ==============
 
-The partitions' figures come from their final databases after their scan enable ECO, with the flow's extraction, and the top's from sign-off of the released top on the released partitions' views with ``scan_en`` timed in shift (both run 037). ``ring`` stands for ``ring_clk``. For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 469.1 ps after a rising edge of ``clk`` and at least 3,245.4 ps before the next one, and at least 3,358.0 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
+The partitions' figures come from their final databases after their scan enable ECO, with the flow's extraction, and the top's from sign-off of the released top on the released partitions' views with ``scan_en`` timed in shift (both run 037). For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 469.1 ps after a rising edge of ``clk`` and at least 3,245.4 ps before the next one, and at least 3,358.0 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
 
 The worst setup paths end at ``u_clear/clear_address[6]`` (lane), ``u_tables/adverse_table[67]`` (decider) and the ``scan_en`` pin of ``u_lane3`` (top, with the lane's own setup arc), at the ends of the buffer chains; at the top ``scan_en`` takes 2.8 ns at SS to reach ``u_lane3``. On ``ring_clk`` the worst setup path ends at ``u_ring.u_status_node.out_frame[29]``. The worst hold paths end at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, the ``SE`` pins nearest the partitions' ports, and at the top at ``g_lane_path[0].u_slice.g_entry[13].word[37]``.
 

@@ -277,20 +277,20 @@ The configuration node sees the core's reset through its own synchroniser on ``r
 Ordering where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================== ==================================================================
-case                                            outcome
-=============================================== ==================================================================
-back-to-back messages to one record or level    applied in order; each sees the result of the one before
-                                                (forwarding from the two previous messages)
-two to four channels to one lane in one cycle   applied in the slice's round-robin channel order
+================================================ ==================================================================
+case                                             outcome
+================================================ ==================================================================
+back-to-back messages to one record or level     applied in order; each sees the result of the one before
+                                                 (forwarding from the two previous messages)
+two to four channels to one lane in one cycle    applied in the slice's round-robin channel order
 a message and an update of the same (slot, side) the update carries the state before the message; the flag
-in one cycle                                    stays set and a later update carries the state after it
-four lanes with updates in one cycle            round-robin over lanes, one per cycle
-a configuration write while updates flow        a free order: an update uses the old or the new value,
-                                                per the edge at which the decider takes the write
-ring read of a counter while it counts          the value of the last snapshot
-a grant beyond 16 credits                       not counted; credit-error flag set
-=============================================== ==================================================================
+in one cycle                                     stays set and a later update carries the state after it
+four lanes with updates in one cycle             round-robin over lanes, one per cycle
+a configuration write while updates flow         a free order: an update uses the old or the new value,
+                                                 per the edge at which the decider takes the write
+ring read of a counter while it counts           the value of the last snapshot
+a grant beyond 16 credits                        not counted; credit-error flag set
+================================================ ==================================================================
 
 Lane
 ----
