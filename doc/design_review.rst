@@ -83,7 +83,7 @@ O3   Each SRAM has 210 signal pins on its side edge, so a pair puts   medium    
 Release 1.1
 -----------
 
-The signed-off design (commit ca2751f) was read again before its first named release, against the interface specification's reset and ring rules and against the scan test's timing. Three findings were taken into release 1.1. The ring fault is mended by a functional ECO on the routed top (eco/), so the released RTL and flow still rebuild the signed-off database.
+The signed-off design (commit ca2751f) was read again before its first named release, against the interface specification's reset and ring rules and against the scan test's timing. Three findings were taken into release 1.1. Each fix is an ECO on the released routed databases (eco/), so the released RTL and flow still rebuild those databases.
 
 ==== ================================================================ ========== ================================================================ ===============================================
 id   failing case                                                     severity   fix                                                              covered by
@@ -91,10 +91,13 @@ id   failing case                                                     severity  
 P1   While ``rst_n`` was low, the ring's configuration node took      high       The node takes a write only while its link reset is high and     ``test=resets`` (its ring write scenario, also
      table writes with done set, and they never reached the decider.             passes every other write on with done 0, for the host to send    ``test=ring_reset`` alone); sign-off's fault
      The same held after ``rst_n`` rose, until the ring's link reset             again (interface specification, Reset). One OR2 on the routed    ``ring_write_unfixed``; ``frozen`` and
-     rose, while the decider already ran.                                        top, beside the node's take gate.                                ``equiv`` on the patched top
+     rose, while the decider already ran.                                        top, beside the node's take gate.                                ``equiv`` on the patched top (run 037)
 P2   Both sign-off modes held ``scan_en`` by case analysis and the    medium     In shift, ``scan_en`` is an input with the port budget against   sign-off timing in shift at every level; flat
-     flow false-pathed it, so no run timed it into the scan flops' SE            both clocks at every level and in flat timing, and func holds it timing in shift
-     pins, the root gates' test enables or the ring's registers.                 at 0.
+     flow false-pathed it, so no run timed it into the scan flops' SE            both clocks at every level and in flat timing, and func holds it timing in shift; the partitions' ECO runs (run
+     pins, the root gates' test enables or the ring's registers.                 at 0. A scan enable ECO on each routed partition adds the port   037)
+     Timed, it missed hold in both partitions (-34.2 ps in the lane              buffer and repairs hold in shift. The top's hold repair is still
+     at SS) and at the top (-22.8 ps), and the partitions' port had              open.
+     no buffer.
 P3   The partitions' timing views were written under the flow's false medium     The views are written with ``scan_en`` free, and the hand-off    hand-off view check and its self-test
      path on ``scan_en``, so they carried no arc from it.                        fails on a view without setup and hold arcs from ``scan_en`` to
                                                                                  ``clk``.
