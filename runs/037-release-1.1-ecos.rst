@@ -173,4 +173,6 @@ Not run
 
 ``make signoff`` of a release commit; at the top after the ECO, drc, lvs, gatesim and flat
 timing across the ECO'd levels; the tap report, clock figures and idle power on the ECO'd
-databases; the H-tree picture of the released top.
+databases. ``runs/rqd_top_htree.png`` now shows the clock of the released top as rebuilt here
+(trunk on M6 and M7, the trees below the taps, tap buffers in a colour of their own), in
+place of the first outline's; the release run draws it again from its final database.
