@@ -192,6 +192,17 @@ set micron [$block getDbUnitsPerMicron]
 utl::info FLW 1038 [format "eco: ring write, new gate at (%.3f, %.3f) um, %.2f um from the take gate, in place of %d fillers" \
   [expr {double($x) / $micron}] [expr {double($y) / $micron}] [expr {double($distance) / $micron}] [llength $covered]]
 
+# every signal net's wire as routed, to give back after the route (below)
+set routed {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set routed [$net getName] $copy
+  }
+}
+
 # The edit under incremental global routing, with the fillers out
 # With the fillers in place the router rerouted 295 nets, 13 clock nets among them, and left
 # an open on clk_trunk_u_lane3. Holding the trunk (route_hold.tcl) stopped the router on a
@@ -251,6 +262,45 @@ foreach net [list $take_low $link_low] {
 utl::info FLW 1042 "eco: ring write, $rerouted nets lose their wires, [$raw getName] is new"
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_ring_write_drc.rpt
+
+# Wires given back
+# The router also reworks nets far from the change: in run 037 it changed 295 wires around
+# lane 3, none within 40 um of the ring, and left clk_trunk_u_lane3 open. Every net whose
+# pins lie more than 10 um from the changed nets' pins gets its wire as routed before.
+set margin [expr {10 * $micron}]
+set near {}
+foreach net [list $take_low $link_low $raw] {
+  set box [$net getTermBBox]
+  lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set restored 0
+dict for {name copy} $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net in [list $take_low $link_low $raw]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set close 0
+  foreach area $near {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+      set close 1
+    }
+  }
+  if {$close} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire length] != [$copy length] || [$wire count] != [$copy count]} {
+    incr restored
+  }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  [odb::dbWire_create $net] append $copy
+}
+utl::info FLW 1043 "eco: ring write, nets away from the change given their wires back, $restored of them changed by the router"
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_supplies.tcl]
 check_placement -verbose
