@@ -150,9 +150,15 @@ outputs, the clock nets of write gates 76 to 79, ``clk`` and ``clk_trunk_u_lane3
 iteration reported two M6 spacing and three short markers there before repairing them, and
 it left the trunk net open. Holding the trunk as special wiring (``route_hold.tcl``) stopped
 the router after routing on DRT-0300 with the fillers in place, and with the fillers out
-OpenROAD crashed on exit (free(): invalid pointer) after writing the database. The patched
-top is therefore not clean yet, and the routing of this ECO is the next work: the nets that
-the router reworks must be held or restored, and the round must end cleanly.
+OpenROAD crashed on exit (free(): invalid pointer) after writing the database.
+
+A last attempt gave every net whose pins lie more than 10 um from the changed nets its wire
+as routed before the ECO (141 of them had been changed by the router). Sign-off then found no
+open and no parasitic gap (parasitics pass), frozen, equiv, rtl, electrical and placement
+passed again with func timing unchanged, and the routing check found one M4 short between
+two of the given-back nets, ``net7505`` and ``net9178``, at (153.39, 97.88) um near lane 3.
+The patched top is therefore not clean yet; that short, with a drc and lvs run, is the next
+work on this ECO.
 
 Other checks on the patched design: the four-state reset simulation passes on the patched
 RTL and on the synthesised netlists with the patched top (``XRESET PASS``), and the scan
