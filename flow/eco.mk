@@ -12,6 +12,11 @@ ECO_RTL_PATCHES ?= eco/ring_write_reset_rtl.patch
 ECO_BENCH_PATCHES ?= eco/ring_write_reset_bench.patch
 ECO_RTL_FILES = $(if $(ECO_RTL_PATCHES),$(shell sed -n 's|^+++ b/\(rtl/\S*\).*|$(ECO_SOURCE)/\1|p' $(ECO_RTL_PATCHES)))
 
+# The ECOs' hold margin in ps (the scan enable's hold repair at every level)
+ECO_HOLD_MARGIN ?= 5
+# Rounds of the ECO's route and check at most (eco_route.tcl)
+ECO_ROUTE_ROUNDS ?= 3
+
 # Each ECO starts from the released level's final netlist and DEF, as the released RTL and
 # flow build them (eco/LEVEL.sha256).
 eco_released_check = cd $(call partition_results,$(1),base) && sha256sum --check --strict $(abspath eco/$(1).sha256)
@@ -38,8 +43,10 @@ eco-synth: eco-source
 # The partitions' GDS come from their own ECO (below).
 TOP_ECO_PARTITION_GDS = $(foreach name,$(TOP_PARTITIONS),$(abspath $(call partition_results,$(name),eco))/6_final.gds)
 
-# The ECO starts from a copy of the released final database and its extracted parasitics;
-# the final report, GDS and corner reports follow as after the flow's own ECO rounds.
+# The ECO starts from a copy of the released final database and its extracted parasitics:
+# the ring write's edit, the scan enable's hold repair, the route of the changed nets alone
+# in two scratch sessions, and their wires written back; the final report, GDS and corner
+# reports follow as after the flow's own ECO rounds.
 ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 eco-top: TOP_VIEWS = $(TOP_FINAL_VIEWS)
 eco-top:
@@ -48,6 +55,18 @@ eco-top:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
 	$(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_ring_write.tcl RUN_LOG_NAME_STEM=6_0_eco_ring_write
+	$(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_scan_enable_top.tcl RUN_LOG_NAME_STEM=6_0_eco_scan_enable \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	rm -f $(TOP_ECO_RESULTS)/6_0_eco_extra.txt
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round \
+	    ECO_ROUTE_STEP=route ECO_ROUTE_ROUND=$$round || exit 1; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_check_$$round \
+	    ECO_ROUTE_STEP=check ECO_ROUTE_ROUND=$$round || exit 1; \
+	  if [ "$$(cat $(TOP_ECO_RESULTS)/6_0_eco_check.txt)" = 0 ]; then break; fi; \
+	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "eco route: markers on routed nets after $$round rounds"; exit 1; fi; \
+	done
+	$(ECO_ORFS) run RUN_SCRIPT=$(RQD_ROOT)/flow/rqd_top/eco_merge.tcl RUN_LOG_NAME_STEM=6_0_eco_merge
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds PARTITION_GDS='$(TOP_ECO_PARTITION_GDS)'
 	$(call top_corner_report,slow,func) FLOW_VARIANT=eco
@@ -61,8 +80,7 @@ eco: eco-synth eco-top
 
 # Scan enable ECO on each routed partition (flow/backend/eco_scan_enable.tcl), into the
 # variant eco beside the released database: a port buffer on scan_en and hold repair of its
-# paths in shift. ECO_HOLD_MARGIN is in ps.
-ECO_HOLD_MARGIN ?= 5
+# paths in shift.
 
 # $(1) short name, $(2) level
 define eco_partition_targets

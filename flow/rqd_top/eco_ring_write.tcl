@@ -5,9 +5,10 @@
 # low), and every user of it hangs off that gate's output through buffers: the done bit's
 # set, the enables of the held address and data, and the request. One OR2 of that net
 # with the link reset register's QN, put between the gate and its loads, gives exactly the
-# patched RTL's take. Only the new cell is placed, in filler sites next to the old gate,
-# and only the nets whose pins changed lose their wires. As in the electrical round, the
-# fillers come out while the router runs.
+# patched RTL's take. Only the new cell is placed, in filler sites next to the old gate.
+# This session makes the edit and names the nets whose pins changed; the scan enable's
+# hold repair (eco_scan_enable_top.tcl) follows, and the route of the changed nets alone
+# (eco_route.tcl, eco_merge.tcl).
 
 source [file join [file dirname [info script]] eco_common.tcl]
 set setup_before [sta::worst_slack -max -corner slow]
@@ -192,26 +193,8 @@ set micron [$block getDbUnitsPerMicron]
 utl::info FLW 1038 [format "eco: ring write, new gate at (%.3f, %.3f) um, %.2f um from the take gate, in place of %d fillers" \
   [expr {double($x) / $micron}] [expr {double($y) / $micron}] [expr {double($distance) / $micron}] [llength $covered]]
 
-# every signal net's wire as routed, to give back after the route (below)
-set routed {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    dict set routed [$net getName] $copy
-  }
-}
-
-# The edit under incremental global routing, with the fillers out
-# With the fillers in place the router rerouted 295 nets, 13 clock nets among them, and left
-# an open on clk_trunk_u_lane3. Holding the trunk (route_hold.tcl) stopped the router on a
-# pin without a preferred access point (DRT-0300) with the fillers in place, and without
-# them OpenROAD crashed on exit after writing the database. No trunk net's pins come below
-# y = 60 um, and the changed nets end below y = 58 um near the ring.
+# The edit, with the fillers out (filled again after the route, eco_merge.tcl)
 remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 
 set gate [odb::dbInst_create $block $master eco_ring_take_gate]
 $gate setOrient $orient
@@ -251,57 +234,9 @@ foreach net [list $raw $take_low $link_low] {
   }
 }
 
-# Only the nets whose pins changed are routed again
-set rerouted 0
-foreach net [list $take_low $link_low] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 1042 "eco: ring write, $rerouted nets lose their wires, [$raw getName] is new"
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_ring_write_drc.rpt
-
-# Wires given back
-# The router also reworks nets far from the change: in run 037 it changed 295 wires around
-# lane 3, none within 40 um of the ring, and left clk_trunk_u_lane3 open. Every net whose
-# pins lie more than 10 um from the changed nets' pins gets its wire as routed before.
-set margin [expr {10 * $micron}]
-set near {}
-foreach net [list $take_low $link_low $raw] {
-  set box [$net getTermBBox]
-  lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set restored 0
-dict for {name copy} $routed {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || $net in [list $take_low $link_low $raw]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  set close 0
-  foreach area $near {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
-      set close 1
-    }
-  }
-  if {$close} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$wire length] != [$copy length] || [$wire count] != [$copy count]} {
-    incr restored
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  [odb::dbWire_create $net] append $copy
-}
-utl::info FLW 1043 "eco: ring write, nets away from the change given their wires back, $restored of them changed by the router"
-filler_placement $::env(FILL_CELLS)
-source [file join [file dirname [info script]] connect_supplies.tcl]
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The nets whose pins changed, for the route (eco_route.tcl): only these are routed again.
+set file [open $::env(RESULTS_DIR)/6_0_eco_ring_nets.txt w]
+puts $file [join [lmap net [list $take_low $link_low $raw] { $net getName }] \n]
+close $file
+utl::info FLW 1042 "eco: ring write, nets to route again: [plain [$take_low getName]], [plain [$link_low getName]] and the new [$raw getName]"
+write_db $::env(RESULTS_DIR)/6_0_eco_ring.odb
