@@ -94,9 +94,9 @@ P1   While ``rst_n`` was low, the ring's configuration node took      high      
      rose, while the decider already ran.                                        top, beside the node's take gate.                                ``equiv`` on the patched top (run 037)
 P2   Both sign-off modes held ``scan_en`` by case analysis and the    medium     In shift, ``scan_en`` is an input with the port budget against   sign-off timing in shift at every level; flat
      flow false-pathed it, so no run timed it into the scan flops' SE            both clocks at every level and in flat timing, and func holds it timing in shift; the partitions' ECO runs (run
-     pins, the root gates' test enables or the ring's registers.                 at 0. A scan enable ECO on each routed partition adds the port   037)
-     Timed, it missed hold in both partitions (-34.2 ps in the lane              buffer and repairs hold in shift. The top's hold repair is still
-     at SS) and at the top (-22.8 ps), and the partitions' port had              open.
+     pins, the root gates' test enables or the ring's registers.                 at 0. A scan enable ECO on each routed partition adds the port   037) and the top's (run 038)
+     Timed, it missed hold in both partitions (-34.2 ps in the lane              buffer and repairs hold in shift, and the top's ECO repairs hold
+     at SS) and at the top (-22.8 ps), and the partitions' port had              in shift with four buffers.
      no buffer.
 P3   The partitions' timing views were written under the flow's false medium     The views are written with ``scan_en`` free, and the hand-off    hand-off view check and its self-test
      path on ``scan_en``, so they carried no arc from it.                        fails on a view without setup and hold arcs from ``scan_en`` to

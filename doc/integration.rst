@@ -194,19 +194,19 @@ level           clock        corner setup (ps)    hold (ps)    setup slack    ho
 ``rqd_lane``    ``clk``      FF     563.6         99.2         5,315.3 ps     5.8 ps
 ``rqd_decider`` ``clk``      SS     845.3         150.5        4,958.4 ps     18.9 ps
 ``rqd_decider`` ``clk``      FF     505.1         99.0         5,376.2 ps     3.9 ps
-``rqd_top``     ``clk``      SS     3,245.4       469.1        2,239.0 ps     -22.8 ps
-``rqd_top``     ``clk``      FF     2,012.3       282.5        3,681.3 ps     -15.3 ps
-``rqd_top``     ``ring_clk`` SS     3,358.0       -1,873.0     2,519.1 ps     1,978.5 ps
-``rqd_top``     ``ring_clk`` FF     1,974.8       -1,180.0     3,954.6 ps     1,241.1 ps
+``rqd_top``     ``clk``      SS     3,346.6       418.2        2,137.7 ps     28.2 ps
+``rqd_top``     ``clk``      FF     2,057.6       257.8        3,636.0 ps     9.3 ps
+``rqd_top``     ``ring_clk`` SS     3,396.8       -1,914.0     2,480.2 ps     2,019.5 ps
+``rqd_top``     ``ring_clk`` FF     1,994.5       -1,196.6     3,934.9 ps     1,257.8 ps
 =============== ============ ====== ============= ============ ============== ==============
 
-The partitions' figures come from their final databases after their scan enable ECO, with the flow's extraction, and the top's from sign-off of the released top on the released partitions' views with ``scan_en`` timed in shift (both run 037). For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 469.1 ps after a rising edge of ``clk`` and at least 3,245.4 ps before the next one, and at least 3,358.0 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
+Each level's figures come from its final database after its ECO, with the flow's extraction (the partitions' in run 037, the top's, on the partitions' views after their ECO, in run 038). For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 418.2 ps after a rising edge of ``clk`` and at least 3,346.6 ps before the next one, and at least 3,396.8 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
 
-The worst setup paths end at ``u_clear/clear_address[6]`` (lane), ``u_tables/adverse_table[67]`` (decider) and the ``scan_en`` pin of ``u_lane3`` (top, with the lane's own setup arc), at the ends of the buffer chains; at the top ``scan_en`` takes 2.8 ns at SS to reach ``u_lane3``. On ``ring_clk`` the worst setup path ends at ``u_ring.u_status_node.out_frame[29]``. The worst hold paths end at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, the ``SE`` pins nearest the partitions' ports, and at the top at ``g_lane_path[0].u_slice.g_entry[13].word[37]``.
+The worst setup paths end at ``u_clear/clear_address[6]`` (lane), ``u_tables/adverse_table[67]`` (decider) and the ``scan_en`` pin of ``u_lane3`` (top, with the lane's own setup arc), at the ends of the buffer chains; at the top ``scan_en`` takes 2.8 ns at SS to reach ``u_lane3``. On ``ring_clk`` the worst setup path ends at ``u_ring.u_status_node.out_frame[29]``. The worst hold paths end at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, the ``SE`` pins nearest the partitions' ports, and at the top at ``g_lane_path[0].u_slice.g_entry[13].word[39]``.
 
 The released partitions missed hold from ``scan_en`` against this budget, by 34.2 ps (lane) and 17.1 ps (decider) at SS in sign-off, and failed sign-off's electrical check on the port, which had no buffer. Their ``scan_en`` port drove ``SE`` pins directly, and the flow leaves ``scan_en``'s paths out of its repair, so neither was found before it was timed in shift. The scan enable ECO on each routed partition adds a buffer at the port and repairs hold in shift (Sensa-RQD design review, Release 1.1).
 
-The top misses hold from ``scan_en`` as well, by 22.8 ps at SS and 15.3 ps at FF, on the 75 FIFO words of crossbar slice 0. These see the clock behind their write gates, later than the mean arrival that the budget counts from, and ``scan_en`` reaches them 71 ps after its pin. Flat timing reads -9.4 and -18.3 ps on the same words, since its mean arrival also counts the partitions' registers. This miss is pending, and needs hold repair of ``scan_en``'s paths at the top, as the partitions' ECO does for theirs.
+The released top missed hold from ``scan_en`` as well, by 22.8 ps at SS and 15.3 ps at FF, on the 75 FIFO words of crossbar slice 0. These see the clock behind their write gates, later than the mean arrival that the budget counts from, and ``scan_en`` reached them 71 ps after its pin; flat timing read -9.4 and -18.3 ps on the same words. The top's ECO repairs hold of ``scan_en``'s paths in shift: two buffers between the port and its port buffer delay every path from the pin by about 30 ps, and a third takes 11 ``SE`` pins of slice 0's entry 9 off the port buffer's net (run 038). Flat timing across the ECO'd levels now reads +41.3 ps at SS and +6.3 ps at FF on ``scan_en``'s paths.
 
 Partition budgets
 -----------------
@@ -326,5 +326,5 @@ Open items
 * Release 1.0 (run 031) carries views that counted each output's wire twice and gave one late clock-to-output arc, so chip-level timing on them reads a lane's outputs 10 to 20 ps late, which is optimistic for hold, and a ``clk`` pin 32 nm wide in its LEF. The views and the LEF of run 036 (commit ca2751f) are mended: the pin is 160 nm wide, and the views measure the clock-to-output arcs (Hand-off views above). Their input setup and hold arcs are the model's own and are not measured.
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
-* The lane keeps +1.2 ps of hold at FF alone, and the top +3.8 ps; flat timing across the levels keeps +2.5 ps of setup at SS and +1.2 ps of hold at FF (run 036).
-* With ``scan_en`` timed in shift, both partitions miss hold from it by up to 34.2 ps (lane, SS) and fail sign-off's port buffer check on it, and the top misses hold from it by 22.8 ps at SS (Scan above).
+* After the ECOs the lane keeps +5.8 ps of hold at FF alone (+7.9 ps in func), the decider +3.9 ps (+8.7 ps in func) and the top +5.4 ps; flat timing across the ECO'd levels keeps +2.2 ps of setup at SS and +5.4 ps of hold at FF (runs 037 and 038; the released design: +1.2, +8.7 and +3.8 ps alone, +2.5 and +1.2 ps flat, run 036).
+* The released levels, with ``scan_en`` timed in shift, miss hold from it (by up to 34.2 ps in the lane at SS), and the partitions fail sign-off's port buffer check on it; release 1.1's ECOs mend both (Scan above).

@@ -77,3 +77,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036,rqd_lane,GDS,19.4,0.0,1.2,0,0,3627.0,26377
 036,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
 036,rqd_top,ECO and GDS,12.7,0.0,3.8,0,0,4778.6,31829
+038,rqd_top,ECO (ring write and scan enable),12.7,0.0,5.4,0,0,4779.0,31834

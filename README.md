@@ -17,15 +17,15 @@ Every project check passed in the same run: the four-state reset simulation (RTL
 **Release 1.1 is not signed off yet.** It adds three fixes to that design (Sensa-RQD design review, Release 1.1), each as an ECO on the released routed databases, so that the released RTL and flow still rebuild them unchanged:
 
 * The ring's configuration node took table writes while the core was in reset and set their done bit, and those writes never reached the decider. The fix (`eco/ring_write_reset_rtl.patch`) takes a write only while the ring sees the core out of reset. It is one OR2 on the routed top (`flow/rqd_top/eco_ring_write.tcl`).
-* `scan_en` is now timed in shift at every level, in the partitions' views and in flat timing. Timed, it missed hold in both partitions (-34.2 ps in the lane and -17.1 ps in the decider at SS) and had no port buffer there. The scan enable ECO (`flow/backend/eco_scan_enable.tcl`) adds the port buffer and repairs hold in shift. The top misses hold from it as well (-22.8 ps at SS on crossbar slice 0's FIFO words), which no ECO mends yet (`signoff/pending`).
+* `scan_en` is now timed in shift at every level, in the partitions' views and in flat timing. Timed, it missed hold in both partitions (-34.2 ps in the lane and -17.1 ps in the decider at SS) and had no port buffer there. The scan enable ECO (`flow/backend/eco_scan_enable.tcl`) adds the port buffer and repairs hold in shift. At the top it missed hold by 22.8 ps at SS on crossbar slice 0's FIFO words; the top's ECO repairs hold of its paths in shift with four buffers (`flow/rqd_top/eco_scan_enable_top.tcl`).
 * The partitions' timing views carried no arc from `scan_en`; they now do, and the hand-off fails on a view without them.
 
-The ECOs were run on a rebuild of the released databases (run 037, runs/037-release-1.1-ecos.rst), whose figures equal run 036's. There both patched partitions gave SIGNOFF PASS in the working build, and the patched top passed equiv, rtl, frozen (one cell added, none moved) and crossings with its func timing unchanged (+12.7 ps setup at SS, +3.8 ps hold at FF). The top's ECO round is not clean yet: the router reworks nets around lane 3, far from the change; giving those nets their old wires back removed the open it left on `clk_trunk_u_lane3`, but sign-off's routing check still finds one M4 short between two of them. The one `make signoff` of a release 1.1 commit from a clean checkout, which names the release, has not been run. `make signoff` now builds the released databases, runs the ECOs on copies of them and signs off the results (`signoff/NAME_eco.toml`). Its duration depends on the machine (run 036 took 4 h 31 min without the ECOs), so it is best started at the beginning of a working day.
+The ECOs were run on a rebuild of the released databases (run 037, runs/037-release-1.1-ecos.rst), whose figures equal run 036's. There both patched partitions gave SIGNOFF PASS in the working build. The top's ECO (run 038, runs/038-top-eco-route-and-scan-enable.rst) adds five cells, moves none, and routes only the nets whose pins changed, with every other net held, in rounds checked by the router's own checker; in the working build sign-off passed every check of the patched top but `record`, which compares with run 036's figures (31 passed, drc, lvs and gatesim among them), with setup +12.7 ps at SS and hold +5.4 ps at FF. The one `make signoff` of a release 1.1 commit from a clean checkout, which names the release, has not been run. `make signoff` now builds the released databases, runs the ECOs on copies of them and signs off the results (`signoff/NAME_eco.toml`). Its duration depends on the machine (run 036 took 4 h 31 min without the ECOs), so it is best started at the beginning of a working day.
 
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | e56b94a | 031 | not signed off: the top failed sign-off's routing check on three Rect Only markers at the `clk` pin, and flat timing failed hold at FF by 13.9 ps; both were mended by commit ca2751f, signed off in run 036 |
-| 1.1 | not yet named | none yet | not signed off: on a working build (run 037) the partitions' ECOs pass sign-off, while the top's ECO round leaves one M4 short near lane 3 and the top misses hold from `scan_en` in shift; its clean `make signoff` has not been run |
+| 1.1 | not yet named | none yet | not signed off: on a working build the partitions' ECOs (run 037) and the top's (run 038) pass every sign-off check but `record`; its clean `make signoff` has not been run |
 
 The repository contains the RTL (frozen at d096b64), the testbench and reference model, the constraints of both modes, the flow scripts of every level (synthesis, scan, floorplan, power grid, placement, H-tree and clock tree, routing, ECO), the sign-off configurations and the project's own checks. `make signoff` rebuilds every database, and `make handoff` and `make budgets` write the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode, budgets, the top's clock arrivals and tap report), listed in the integration notes (Sensa-RQD integration notes, Hand-off views).
 
@@ -60,9 +60,8 @@ The Murphi models of the lane pass (`make model`, outside CI).
 
 ## Known gaps
 
-* The ring write ECO's detailed route on the top reworks some 200 nets around lane 3, far from the change, and left `clk_trunk_u_lane3` open. The round now gives those nets their old wires back, which removed the open, but sign-off's routing check finds one M4 short between two of them (`net7505` and `net9178`, run 037). Holding the trunk as special wiring instead stopped the router on DRT-0300, or crashed OpenROAD on exit once the fillers were out.
-* With `scan_en` timed in shift, the top misses hold from it by 22.8 ps at SS and 15.3 ps at FF on crossbar slice 0's FIFO words, whose clocks come late behind their write gates; the top needs hold repair of `scan_en`'s paths, as the partitions' ECO gives theirs (`signoff/pending`).
-* Release 1.1 is not signed off: its one clean `make signoff` has not been run, so its ECOs, the partitions' views with `scan_en` arcs and the new shift-mode timing rest on the working build of run 037, where the top's drc, lvs, gatesim, power and ir checks were not run after the ring write ECO (runs/037-release-1.1-ecos.rst).
+* Release 1.1 is not signed off: its one clean `make signoff` has not been run, so its ECOs, the partitions' views with `scan_en` arcs and the new shift-mode timing rest on the working builds of runs 037 and 038.
+* The top's ECO routes its changed nets with every other net held as special wiring, which the router does not keep to the corner spacing rule; the ECO therefore checks each round with the router's own checker and routes a net that a marker names beside a routed net again (run 038). In the checked area that checker also reports 59 markers between unchanged nets of the released wiring, which sign-off's routing check and DRC deck do not find; the ECO leaves them as they are.
 * Flat timing passes with thin margins in run 036: setup +2.5 ps at SS and hold +1.2 ps at FF. The worst flat hold is the lane's own path (+1.2 ps at FF alone), so the lane keeps no hold margin for flat analysis beyond it. The lane's scan enable ECO puts a hold buffer into that path (+7.9 ps at FF alone in run 037).
 * The flat session keeps only the top's piece of a net that crosses a partition's edge, which reads those outputs a little early (checks, Flat timing across levels).
 * The partitions' timing views measure the clock-to-output arcs (early in the fast view, late in the slow and typical views); the inputs' setup and hold arcs are the model's own and are not measured. The fast view reads setup with early arcs and the slow view hold with late ones; flat timing is the check for both.
