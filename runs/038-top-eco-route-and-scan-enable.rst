@@ -149,6 +149,28 @@ Flat setup is 0.3 ps below run 036's (+2.5 ps) on the same path, ``feed0_valid``
 a hold buffer into the lane's thinnest path (run 037). The worst flat hold is now slice 0's
 ``held_data[40]`` into ``g_entry[0].word[40]`` at FF, the top's own worst hold path.
 
+The later steps of ``make signoff`` from a clean clone
+------------------------------------------------------
+
+A fresh clone of commit 63bc8c0 got copies of the working build's released databases (both
+partitions, the top and the released partitions' views, run 037's) and nothing else, and then
+ran the steps of ``make signoff`` that follow the released base, as its recipe gives them:
+``signoff-partition-ecos``, then ``signoff-top-eco`` beside ``signoff-partition-runs``, then
+``signoff-top-run`` beside ``signoff-layout-checks``, then ``signoff-flat``. They took 8,091 s
+(2 h 15 min; the partitions' ECOs ran one after the other here, beside nothing), every step
+exited 0 and no check was listed as failed::
+
+    SIGNOFF PASS rqd_lane: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rqd_decider: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rqd_top: 30 passed; not applicable: lock, antenna, rebuilt, record
+
+The ECO'd netlists and DEFs of all three levels equal the working build's byte for byte, the
+top's route took the same two rounds, and the own checks (reset, scan shift, figures, tap
+report, clock across levels, idle power, hand-off, flat timing) gave the figures above, each
+self-test failing as planted. ``lock`` had nothing to compare in that clone's location, and
+``record`` does not apply to a run with ``--record``. This does not replace the release run:
+its released base was copied in, not built.
+
 Not run
 -------
 

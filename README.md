@@ -20,7 +20,7 @@ Every project check passed in the same run: the four-state reset simulation (RTL
 * `scan_en` is now timed in shift at every level, in the partitions' views and in flat timing. Timed, it missed hold in both partitions (-34.2 ps in the lane and -17.1 ps in the decider at SS) and had no port buffer there. The scan enable ECO (`flow/backend/eco_scan_enable.tcl`) adds the port buffer and repairs hold in shift. At the top it missed hold by 22.8 ps at SS on crossbar slice 0's FIFO words; the top's ECO repairs hold of its paths in shift with four buffers (`flow/rqd_top/eco_scan_enable_top.tcl`).
 * The partitions' timing views carried no arc from `scan_en`; they now do, and the hand-off fails on a view without them.
 
-The ECOs were run on a rebuild of the released databases (run 037, runs/037-release-1.1-ecos.rst), whose figures equal run 036's. There both patched partitions gave SIGNOFF PASS in the working build. The top's ECO (run 038, runs/038-top-eco-route-and-scan-enable.rst) adds five cells, moves none, and routes only the nets whose pins changed, with every other net held, in rounds checked by the router's own checker; in the working build sign-off passed every check of the patched top but `record`, which compares with run 036's figures (31 passed, drc, lvs and gatesim among them), with setup +12.7 ps at SS and hold +5.4 ps at FF. The one `make signoff` of a release 1.1 commit from a clean checkout, which names the release, has not been run. `make signoff` now builds the released databases, runs the ECOs on copies of them and signs off the results (`signoff/NAME_eco.toml`). Its duration depends on the machine (run 036 took 4 h 31 min without the ECOs), so it is best started at the beginning of a working day.
+The ECOs were run on a rebuild of the released databases (run 037, runs/037-release-1.1-ecos.rst), whose figures equal run 036's. There both patched partitions gave SIGNOFF PASS in the working build. The top's ECO (run 038, runs/038-top-eco-route-and-scan-enable.rst) adds five cells, moves none, and routes only the nets whose pins changed, with every other net held, in rounds checked by the router's own checker; in the working build sign-off passed every check of the patched top but `record`, which compares with run 036's figures (31 passed, drc, lvs and gatesim among them), with setup +12.7 ps at SS and hold +5.4 ps at FF. The steps of `make signoff` that follow the released base, run from a clean clone of 63bc8c0 with run 037's released databases copied in, gave SIGNOFF PASS at all three levels with every project check passing (run 038). The one `make signoff` of a release 1.1 commit from a clean checkout, which names the release, has not been run. `make signoff` now builds the released databases, runs the ECOs on copies of them and signs off the results (`signoff/NAME_eco.toml`). Its duration depends on the machine (run 036 took 4 h 31 min without the ECOs), so it is best started at the beginning of a working day.
 
 | release | commit | run | verdict |
 |---|---|---|---|
