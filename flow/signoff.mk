@@ -10,6 +10,11 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 SIGNOFF_RELEASED_VIEWS := $(BUILD)/handoff_released
 final_results = $(call partition_results,$(1),eco)
 released_results = $(call partition_results,$(1),base)
+# The released partitions' views and the released top read these settings in every make
+# that builds them: without the databases named here the views' rules would name the ECO'd
+# partitions, which do not exist yet in a clean build.
+SIGNOFF_RELEASED := HANDOFF=$(SIGNOFF_RELEASED_VIEWS) TOP_VIEWS=$(SIGNOFF_RELEASED_VIEWS) \
+	LANE_HANDOFF_ODB=$(call released_results,rqd_lane)/6_final.odb DECIDER_HANDOFF_ODB=$(call released_results,rqd_decider)/6_final.odb
 
 # Every inner make of a build runs with -j1: stages given as prerequisites of one target
 # ran side by side under a job server. The views are one session each and go side by side.
@@ -24,8 +29,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) -j2 signoff-lane-build signoff-decider-build
-	$(MAKE) -j6 handoff-lane handoff-decider HANDOFF=$(SIGNOFF_RELEASED_VIEWS) \
-	  LANE_HANDOFF_ODB=$(call released_results,rqd_lane)/6_final.odb DECIDER_HANDOFF_ODB=$(call released_results,rqd_decider)/6_final.odb
+	$(MAKE) -j6 handoff-lane handoff-decider $(SIGNOFF_RELEASED)
 	$(MAKE) -j2 signoff-top-build signoff-partition-ecos
 	$(MAKE) -j2 signoff-top-eco signoff-partition-runs
 	$(MAKE) -j2 --output-sync=target signoff-top-run signoff-layout-checks
@@ -42,8 +46,8 @@ signoff-decider-build:
 
 # the released top, on the released partitions' views
 signoff-top-build:
-	$(MAKE) -j1 top-place HANDOFF=$(SIGNOFF_RELEASED_VIEWS) TOP_VIEWS=$(SIGNOFF_RELEASED_VIEWS) > $(SIGNOFF_LOGS)/top_place.log 2>&1
-	$(MAKE) -j1 top-backend HANDOFF=$(SIGNOFF_RELEASED_VIEWS) TOP_VIEWS=$(SIGNOFF_RELEASED_VIEWS) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
+	$(MAKE) -j1 top-place $(SIGNOFF_RELEASED) > $(SIGNOFF_LOGS)/top_place.log 2>&1
+	$(MAKE) -j1 top-backend $(SIGNOFF_RELEASED) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
 
 signoff-partition-ecos:
 	$(MAKE) -j1 eco-lane > $(SIGNOFF_LOGS)/eco_lane.log 2>&1
