@@ -30,8 +30,8 @@ signoff:
 	rm -f $(SIGNOFF_LOGS)/failed
 	$(MAKE) -j2 signoff-lane-build signoff-decider-build
 	$(MAKE) -j6 handoff-lane handoff-decider $(SIGNOFF_RELEASED)
-	$(MAKE) -j2 signoff-top-build signoff-partition-ecos
-	$(MAKE) -j2 signoff-top-eco signoff-partition-runs
+	$(MAKE) -j2 signoff-top-build signoff-partitions
+	$(MAKE) -j1 signoff-top-eco
 	$(MAKE) -j2 --output-sync=target signoff-top-run signoff-layout-checks
 	$(MAKE) -j1 -k signoff-flat || echo flat >> $(SIGNOFF_LOGS)/failed
 	if [ -e $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi
@@ -48,6 +48,12 @@ signoff-decider-build:
 signoff-top-build:
 	$(MAKE) -j1 top-place $(SIGNOFF_RELEASED) > $(SIGNOFF_LOGS)/top_place.log 2>&1
 	$(MAKE) -j1 top-backend $(SIGNOFF_RELEASED) > $(SIGNOFF_LOGS)/top_backend.log 2>&1
+
+# The partitions' ECOs and their sign-off runs need nothing of the top, so they go beside
+# the released top's build, which is the longest step.
+signoff-partitions:
+	$(MAKE) -j1 signoff-partition-ecos
+	$(MAKE) -j1 signoff-partition-runs
 
 signoff-partition-ecos:
 	$(MAKE) -j1 eco-lane > $(SIGNOFF_LOGS)/eco_lane.log 2>&1
@@ -117,7 +123,7 @@ signoff-flat: flat-timing flat-timing-selftest
 
 signoff-handoff: handoff-selftest
 
-.PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partition-ecos signoff-top-eco \
+.PHONY: signoff signoff-lane-build signoff-decider-build signoff-top-build signoff-partitions signoff-partition-ecos signoff-top-eco \
 	signoff-partition-runs signoff-top-run \
 	signoff-runs signoff-checks signoff-layout-checks signoff-reset \
 	signoff-scan signoff-figures signoff-flat signoff-handoff
