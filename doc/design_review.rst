@@ -102,3 +102,5 @@ P3   The partitions' timing views were written under the flow's false medium    
      path on ``scan_en``, so they carried no arc from it.                        fails on a view without setup and hold arcs from ``scan_en`` to
                                                                                  ``clk``.
 ==== ================================================================ ========== ================================================================ ===============================================
+
+The release run of release 1.1 (run 039: ``make signoff`` from a clean checkout of commit 6841c4f) ran every test and check in the last column again, on the levels that it built and patched itself, and gave SIGNOFF PASS at every level.

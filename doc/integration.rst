@@ -200,7 +200,7 @@ level           clock        corner setup (ps)    hold (ps)    setup slack    ho
 ``rqd_top``     ``ring_clk`` FF     1,994.5       -1,196.6     3,934.9 ps     1,257.8 ps
 =============== ============ ====== ============= ============ ============== ==============
 
-Each level's figures come from its final database after its ECO, with the flow's extraction (the partitions' in run 037, the top's, on the partitions' views after their ECO, in run 038). For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 418.2 ps after a rising edge of ``clk`` and at least 3,346.6 ps before the next one, and at least 3,396.8 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
+Each level's figures come from its final database after its ECO, with the flow's extraction (the partitions' in run 037, the top's, on the partitions' views after their ECO, in run 038; the release run of release 1.1, run 039, gave the same figures). For the lane at SS, ``scan_en`` must change at least 915.8 ps before a rising edge at its ``clk`` pin and at least 150.6 ps after one. At the top these are the tester's figures at the chip's pins: at SS, an edge of ``scan_en`` must come at least 418.2 ps after a rising edge of ``clk`` and at least 3,346.6 ps before the next one, and at least 3,396.8 ps before the next rising edge of ``ring_clk``. The ring's registers set no hold limit on it, because ``scan_en`` takes 2.0 ns at SS to reach them. A tester that moves ``scan_en`` half a period after edges that both clocks share meets every figure with more than 1.6 ns to spare.
 
 The worst setup paths end at ``u_clear/clear_address[6]`` (lane), ``u_tables/adverse_table[67]`` (decider) and the ``scan_en`` pin of ``u_lane3`` (top, with the lane's own setup arc), at the ends of the buffer chains; at the top ``scan_en`` takes 2.8 ns at SS to reach ``u_lane3``. On ``ring_clk`` the worst setup path ends at ``u_ring.u_status_node.out_frame[29]``. The worst hold paths end at ``u_state/ladder[546]`` and ``u_intake/entries[52]``, the ``SE`` pins nearest the partitions' ports, and at the top at ``g_lane_path[0].u_slice.g_entry[13].word[39]``.
 
@@ -326,5 +326,5 @@ Open items
 * Release 1.0 (run 031) carries views that counted each output's wire twice and gave one late clock-to-output arc, so chip-level timing on them reads a lane's outputs 10 to 20 ps late, which is optimistic for hold, and a ``clk`` pin 32 nm wide in its LEF. The views and the LEF of run 036 (commit ca2751f) are mended: the pin is 160 nm wide, and the views measure the clock-to-output arcs (Hand-off views above). Their input setup and hold arcs are the model's own and are not measured.
 * The drop figures hold every M9 strap at the supply. The chip's drop from its bumps down to M9 adds to them.
 * Every figure through an SRAM rests on its typical-only Liberty view.
-* After the ECOs the lane keeps +5.8 ps of hold at FF alone (+7.9 ps in func), the decider +3.9 ps (+8.7 ps in func) and the top +5.4 ps; flat timing across the ECO'd levels keeps +2.2 ps of setup at SS and +5.4 ps of hold at FF (runs 037 and 038; the released design: +1.2, +8.7 and +3.8 ps alone, +2.5 and +1.2 ps flat, run 036).
+* After the ECOs the lane keeps +5.8 ps of hold at FF alone (+7.9 ps in func), the decider +3.9 ps (+8.7 ps in func) and the top +5.4 ps; flat timing across the ECO'd levels keeps +2.2 ps of setup at SS and +5.4 ps of hold at FF (runs 037 and 038, and the same in release 1.1's run 039; the released design: +1.2, +8.7 and +3.8 ps alone, +2.5 and +1.2 ps flat, run 036).
 * The released levels, with ``scan_en`` timed in shift, miss hold from it (by up to 34.2 ps in the lane at SS), and the partitions fail sign-off's port buffer check on it; release 1.1's ECOs mend both (Scan above).

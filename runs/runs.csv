@@ -78,3 +78,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036,rqd_decider,GDS,27.6,0.0,8.7,0,0,2918.5,22840
 036,rqd_top,ECO and GDS,12.7,0.0,3.8,0,0,4778.6,31829
 038,rqd_top,ECO (ring write and scan enable),12.7,0.0,5.4,0,0,4779.0,31834
+039,rqd_lane,release 1.1 make signoff (scan enable ECO),19.7,0.0,5.8,0,0,3627.3,26380
+039,rqd_decider,release 1.1 make signoff (scan enable ECO),27.6,0.0,3.9,0,0,2918.6,22841
+039,rqd_top,release 1.1 make signoff (ring write and scan enable ECO),12.7,0.0,5.4,0,0,4779.0,31834
