@@ -48,7 +48,7 @@ Every figure comes from run 039 (release 1.1, commit 6841c4f): sign-off's report
 | `scan_en` timed in shift (10 ns), input delay 40% of the period, worst paths from `scan_en` | setup +4,878.4 ps SS; hold +26.9 ps SS, +5.8 FF | setup +4,958.4 ps; hold +18.9 ps SS, +3.9 FF | setup +2,012.3 ps SS (into the ring); hold +28.2 ps SS, +9.3 FF |
 | utilisation 54% lanes, 60% decider (to the whole percent) | 53.71% | 60.02% | |
 | die area goal (um2) | 10,178 (at most 10,200) | 5,055 (5,090) | 60,103 (60,500) |
-| tap spread 20 ps | | | 14.2 ps SS, 10.6 TT, 9.2 FF (estimate) |
+| tap spread 20 ps | | | 14.2 ps SS, 10.7 TT, 9.2 FF (tap report; estimate) |
 | core skew 100 ps, all levels | 18.6 ps inside the lane | 8.6 ps inside the decider | 77.6 ps across levels at SS, 51.2 TT, 53.2 FF (estimate) |
 | insertion delay 595 ps | 191.7 ps mean from the lane's pin (SS) | 182.8 ps (SS) | 561.6 ps latest register at SS (estimate) |
 | hold buffers under 10% of cell area | 0.85% | 1.30% | 1.69% |
