@@ -97,29 +97,34 @@ The constraints of each mode are ``rqd_top_func.sdc`` and ``rqd_top_shift.sdc`` 
 Resets
 ------
 
-``rst_n`` resets every ``clk`` register and ``ring_rst_n`` every ``ring_clk`` register. Either may be asserted at any time, alone or together with the other, and each must stay low for at least 8 ns (one ``ring_clk`` period), which covers every synchroniser and handshake it must clear. Each is asserted at once and released through a two-stage synchroniser in its own domain. With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
+``rst_n`` resets every ``clk`` register and ``ring_rst_n`` every ``ring_clk`` register. Either may be asserted at any time, alone or together with the other. Each reset must be held low for at least two ``ring_clk`` periods (16 ns), with both clocks running, which covers every synchroniser and handshake it must clear. Each reset clears a two-stage synchroniser in its own domain at once and reaches the domain's registers through a reset register, so ``act_valid`` can still be high after the first two ``clk`` edges after ``rst_n`` falls, and ``ring_out_valid`` after the first ``ring_clk`` edge after ``ring_rst_n`` falls. With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
 
 =============== ==============================================================
 edge            event
 =============== ==============================================================
 E0+3            the first ``act_credit`` that is counted; earlier ones are ignored
+E0+3 to E0+132  feed messages other than sync messages are dropped and counted
 E0+4 to E0+131  the lanes clear their SRAMs, one word a cycle
-E0+133          the first feed message that is accepted; earlier ones are dropped and counted
+E0+133          the first feed message that is accepted
 =============== ==============================================================
 
-Order entry must take every ``rst_n`` low as cancelling all its grants and grant its free slots again from E0+3. A core reset also clears the decider's tables, so the ring master must write them again after every core reset. While the core is in reset, and up to two ring edges after the ring's synchroniser sees ``rst_n`` high (RC0+1 in the interface specification, Reset), the configuration node passes writes on with done 0, and the ring master sends each such write again, as it does for a write refused while another is in progress. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, the first frame carried is the one sampled at RE0+5.
+Feed messages captured before E0+3 are lost without a count. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, the first frame carried is the one sampled at RE0+5. The chip cannot see E0, which is the first or the second ``clk`` edge after ``rst_n`` rises, nor RE0, which is the first or the second ``ring_clk`` edge after ``ring_rst_n`` rises. The sections below therefore count from the rise of each reset.
 
 The testbench pulses each reset in mid-traffic, and from random register contents releases each alone and both together at the minimum length and checks an access in the first cycle after each (``test=resets`` and ``test=cold``).
 
 Order entry
 -----------
 
-Order entry grants action credits, one per cycle with ``act_credit`` high, up to 16 outstanding. An action carries the epoch of the quote that it names, and order entry must discard an action whose epoch is not the current one of its (instrument, side).
+Order entry grants action credits, one per cycle with ``act_credit`` high, up to 16 outstanding. It must take every ``rst_n`` low as cancelling all its grants, and grant its free slots again from the fifth ``clk`` edge after ``rst_n`` rises. It ignores ``act_valid`` while ``rst_n`` is low.
+
+An action carries the epoch of the quote that it names, and order entry must discard an action whose epoch is not the current one of its (instrument, side). The epoch of a quote is the number of own adds accepted on its (instrument, side) since the last core reset or the last overflow of its lane, modulo 4,096. Order entry keeps the same count and restarts it when ``rst_n`` falls and when the lane's ``feed_resync`` bit rises, which the chip must signal to order entry. A replayed own add counts as a join.
 
 Book builder
 ------------
 
+* The book builder sends from the 135th ``clk`` edge after ``rst_n`` rises.
 * Each instrument is a 6-bit index, whose bits 5:4 select the lane. Handles are assigned within a lane.
+* Messages for one lane that must be applied in a given order go on one channel or in different cycles, unless the book builder follows the crossbar's round-robin pointer from 0 after each core reset (interface specification, Crossbar).
 * Quantities must be scaled per instrument so that every level total stays below 2^20. An add that would overflow is rejected and counted.
 * Orders that arrived behind our quote must not rest through 4,096 of our joins on their side.
 * The ladder origin of each (instrument, side) is set with an origin message whenever the price ladder moves.
@@ -128,7 +133,9 @@ Book builder
 Ring master
 -----------
 
-The ring master sends 34-bit frames with ``done`` clear and reads them back three ``ring_clk`` cycles later. A write that comes back with ``done`` clear was not taken and must be sent again. Status reads are answered from a copy that is at most 16 ring cycles old.
+The ring master sends 34-bit frames with ``done`` clear, from the seventh ``ring_clk`` edge after ``ring_rst_n`` rises, and reads them back three ``ring_clk`` cycles later. It ignores ``ring_out`` while ``ring_rst_n`` is low. A write that comes back with ``done`` clear was not taken and must be sent again. Status reads are answered from a copy that is at most 16 ring cycles old.
+
+A core reset clears the decider's tables, so the ring master must write them again after every core reset. While the core is in reset, and up to two ring edges after the ring's synchroniser sees ``rst_n`` high (RC0+1 in the interface specification, Reset), the configuration node passes writes on with done 0, and the ring master sends each such write again, as it does for a write refused while another is in progress.
 
 Power
 -----

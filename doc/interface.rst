@@ -51,7 +51,7 @@ bits        field    meaning
 127:43      --       book builder's own fields (price, sequence, timestamp); not read
 =========== ======== ================================================================
 
-Messages of one channel are applied in arrival order. Messages of different channels that reach one lane in one cycle are applied in the crossbar's round-robin order (`Crossbar`_).
+Messages of one channel are applied in arrival order. Messages of different channels that reach one lane in one cycle are applied in the crossbar's round-robin order (`Crossbar`_). Messages for one lane that must be applied in a given order go on one channel or in different cycles, unless the book builder follows the slice's round-robin pointer from 0 after each core reset.
 
 The book builder must scale quantities per instrument so that the sum of all resting sizes at one level stays below 2^20. An add that would take a level's total past 1,048,575 is rejected as unexpected.
 
@@ -91,7 +91,7 @@ Quote rules for execute, reduce and delete, with ``q`` the amount removed, tried
 
 A message that is not accepted changes nothing and pulses the lane's ``unexpected`` output after edge F+5, which the top counts (`Status registers`_). A sync message (type 7) is taken by the top and never reaches the lane (`Overflow and replay`_).
 
-The epoch is 12 bits per (slot, side) and wraps from 4095 to 0. A record is misread exactly when its behind flag is set, it has rested through a nonzero multiple of 4,096 of our joins on its side, and our quote is back at its level. Queue ahead then stays too high by the record's size when it leaves. The book builder therefore keeps no order that arrived behind our quote resting through 4,096 of our joins on its side.
+The epoch is 12 bits per (slot, side) and wraps from 4095 to 0. Quote epochs and ladder origins reset to 0 with the lane, after a core reset and after an overflow. A record is misread exactly when its behind flag is set, it has rested through a nonzero multiple of 4,096 of our joins on its side, and our quote is back at its level. Queue ahead then stays too high by the record's size when it leaves. The book builder therefore keeps no order that arrived behind our quote resting through 4,096 of our joins on its side.
 
 Change flags and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,12 +150,12 @@ bits     field      meaning
 10:0     sequence   action count modulo 2048, from 0 after reset
 ======== ========== ==================================================================
 
-Order entry discards an action whose epoch is not the one of its quote for that (instrument, side).
+Order entry discards an action whose epoch is not the one of its quote for that (instrument, side). The epoch of a quote is the number of own adds accepted on its (instrument, side) since the last core reset or the last overflow of its lane, modulo 4,096. Order entry keeps the same count and restarts it when ``rst_n`` falls and when the lane's ``feed_resync`` bit rises, which the chip must signal to order entry. A replayed own add counts as a join.
 
 Action credits
 ~~~~~~~~~~~~~~
 
-The decider leaves every core reset with no action credits. Each cycle in which ``act_credit`` is high grants one. The decider spends one for each update that it takes into its pipeline, so it never makes an action without a slot. It holds at most 16; a grant beyond 16 is not counted and sets the sticky credit-error flag (status register 0x88). Order entry must hold at most 16 grants outstanding, take every ``rst_n`` low as cancelling all of its grants, and grant its free slots afresh. A grant sampled at edge E0+3 or later (`Reset`_) is counted; earlier ones are ignored.
+The decider leaves every core reset with no action credits. Each cycle in which ``act_credit`` is high grants one. The decider spends one for each update that it takes into its pipeline, so it never makes an action without a slot. It holds at most 16; a grant beyond 16 is not counted and sets the sticky credit-error flag (status register 0x88). Order entry must hold at most 16 grants outstanding, take every ``rst_n`` low as cancelling all of its grants, and grant its free slots afresh. A grant sampled at edge E0+3 or later (`Reset`_) is counted, and earlier ones are ignored.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ Writes to other addresses below 0x80 are accepted and ignored. A table entry cha
 Crossbar
 ~~~~~~~~
 
-Each lane has one crossbar slice with a 16-entry FIFO and an output register that drives the lane's ``msg_valid`` and ``msg_data``. In each cycle a slice takes every message of the feed registers addressed to its lane, up to four, ordered by channel starting at its round-robin pointer (pointer, pointer+1, and so on, modulo 4). The pointer advances by one in every cycle in which at least one message is addressed to the lane, whether it is kept, dropped or a sync message, and a replay does not reset it. The oldest message (FIFO first, then this cycle's in order) goes to the output register, the others into the FIFO. A message that finds the FIFO full is dropped, counted, and starts a replay (`Overflow and replay`_). So up to 16 messages can wait, and a burst of four channels to one lane loses nothing for five cycles and drops from the sixth.
+Each lane has one crossbar slice with a 16-entry FIFO and an output register that drives the lane's ``msg_valid`` and ``msg_data``. In each cycle a slice takes every message of the feed registers addressed to its lane, up to four, ordered by channel starting at its round-robin pointer (pointer, pointer+1, and so on, modulo 4). The pointer advances by one in every cycle in which at least one message is addressed to the lane, whether it is kept, dropped or a sync message. Each slice's pointer resets to 0 with the core only. The oldest message (FIFO first, then this cycle's in order) goes to the output register, the others into the FIFO. A message that finds the FIFO full is dropped, counted, and starts a replay (`Overflow and replay`_). So up to 16 messages can wait, and a burst of four channels to one lane loses nothing for five cycles and drops from the sixth.
 
 Compact message (top to lane, 41 bits):
 
@@ -203,7 +203,7 @@ The top holds a four-entry update buffer for each lane and returns one ``upd_cre
 Latency
 ~~~~~~~
 
-Without contention a message captured by a feed register at edge F drives its action at ``act_valid`` after edge F+13, with F+1 the crossbar output, F+2 the lane's input register, F+3 the SRAM read, F+4 the data registers, F+5 the write-back, F+6 the lane's update register, F+7 the arbiter output, F+8 the decider's input register, F+9 the table lookups, F+10 and F+11 the products and scores, F+12 the best candidate, and F+13 the action register. The limit is F+14 (15 edges), also after an idle period with every clock gate closed.
+Without contention a message captured by a feed register at edge F drives its action at ``act_valid`` after edge F+13, also after an idle period with every clock gate closed, with F+1 the crossbar output, F+2 the lane's input register, F+3 the SRAM read, F+4 the data registers, F+5 the write-back, F+6 the lane's update register, F+7 the arbiter output, F+8 the decider's input register, F+9 the table lookups, F+10 and F+11 the products and scores, F+12 the best candidate, and F+13 the action register. The limit is F+14 (15 edges).
 
 Overflow and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -215,7 +215,7 @@ When a slice drops a message on a full FIFO, the lane's book is no longer right.
 * holds the lane in reset for four cycles, after which the lane clears its SRAMs as after a core reset;
 * drops and counts every further message for the lane.
 
-Messages already waiting in the slice are discarded without a count. Updates that the lane sends while it waits for the replay are discarded and return no credit, since the lane's reset restores its credits. The book builder replays the lane's book after sending a sync message (type 7) addressed to the lane. The first sync message that arrives once the lane has been through its clear and is ready again ends the replay wait: ``feed_resync`` falls and the messages after it are accepted. A sync message at any other time is discarded without a count. Updates of the lane that are already past the arbiter still reach the decider.
+Messages already waiting in the slice are discarded without a count. A rejected message that is still in the lane when the lane is reset may or may not be counted. Updates that the arbiter picks up to the edge after which ``feed_resync`` rises still reach the decider. The lane's later updates are discarded and return no credit, since the lane's reset restores its credits. The book builder replays the lane's book after sending a sync message (type 7) addressed to the lane. The first sync message that arrives once the lane has been through its clear and is ready again ends the replay wait: ``feed_resync`` falls and the messages after it are accepted. A sync message at any other time is discarded without a count.
 
 Ring
 ~~~~
@@ -244,7 +244,7 @@ address     bits  meaning
 0x80 + 2N   15:0  lane N dropped messages, saturating at 65,535
             16    lane N overflow flag, sticky
             17    lane N waiting for a replay (``feed_resync`` bit N)
-            18    lane N ready
+            18    lane N ready (the top's sample, high from E0+133)
 0x81 + 2N   15:0  lane N unexpected messages, saturating at 65,535
 0x88        0     decider credit-error flag, sticky
 =========== ===== ================================================================
@@ -254,9 +254,11 @@ Counters and flags clear with the core reset only.
 Reset
 ~~~~~
 
-``rst_n`` resets every ``clk`` register, both partitions included, and ``ring_rst_n`` every ``ring_clk`` register. Each reset is asserted at once and released through a two-stage synchroniser in its own domain. Each is also synchronised into the other domain, where it returns that side of every ring-to-core handshake to idle: a configuration write in progress across a reset of either domain is delivered once or lost, never twice (the decider's tables reset with the core anyway). Neither reset changes the other domain's registers beyond that.
+``rst_n`` resets every ``clk`` register, both partitions included, and ``ring_rst_n`` every ``ring_clk`` register. Each reset clears a two-stage synchroniser in its own domain at once, and the synchroniser's output reaches the domain's registers through a reset register. Each is also synchronised into the other domain, where it returns that side of every ring-to-core handshake to idle: a configuration write in progress across a reset of either domain is delivered once or lost, never twice (the decider's tables reset with the core anyway). Neither reset changes the other domain's registers beyond that.
 
-Each reset must be held low for at least one ``ring_clk`` period (8 ns). With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
+Each reset must be held low for at least two ``ring_clk`` periods (16 ns), with both clocks running. ``act_valid`` can still be high after the first two ``clk`` edges after ``rst_n`` falls, and ``ring_out_valid`` after the first ``ring_clk`` edge after ``ring_rst_n`` falls. Order entry ignores ``act_valid`` while ``rst_n`` is low, and the ring master ignores ``ring_out`` while ``ring_rst_n`` is low.
+
+With E0 the first ``clk`` edge at which the synchroniser samples ``rst_n`` high:
 
 ======== ==============================================================
 edge     event
@@ -270,7 +272,9 @@ E0+132   lanes' ``ready`` rises
 E0+133   top samples ``ready``; a message captured by a feed register at this edge is the first one accepted
 ======== ==============================================================
 
-A message captured by a feed register before E0+133 is dropped and counted. ``act_credit`` counts from E0+3 (`Action credits`_). With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, a frame sampled on ``ring_in`` before ring edge RE0+5 is lost, and frames from RE0+5 on are carried. The status copy reads 0 after a reset of either domain until its next refresh.
+A message other than a sync message that is captured from E0+3 to E0+132 is dropped and counted. Earlier ones are lost without a count. With RE0 the first ``ring_clk`` edge at which the ring's synchroniser samples ``ring_rst_n`` high, a frame sampled on ``ring_in`` before ring edge RE0+5 is lost, and frames from RE0+5 on are carried. The status copy reads 0 after a reset of either domain until its next refresh.
+
+Since E0 is the first or the second ``clk`` edge after ``rst_n`` rises, order entry grants from the fifth such edge (`Action credits`_) and the book builder sends from the 135th. The ring master sends from the seventh ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 The configuration node sees the core's reset through its own synchroniser on ``ring_clk``. Let RF be the first ``ring_clk`` edge after ``rst_n`` falls, and RC0 the first ``ring_clk`` edge at which that synchroniser samples ``rst_n`` high again. A write frame sampled on ``ring_in`` at RF or later, up to RC0+1, passes with done 0 and is not delivered, so the host sends it again. From RC0+2 on, writes are taken as usual. By then the core has left its reset, since RC0+2 comes at least two ``ring_clk`` periods after ``rst_n`` rises and the core runs from E0+3. A write taken before RF is either delivered before the core's reset or lost with it, and it never reaches the decider after the reset. Its done bit therefore says nothing about the tables after the reset, which read 0 until they are written again.
 
@@ -341,6 +345,8 @@ port              dir  width meaning
 ================= ==== ===== ===================================================================
 
 Every input is registered on entry and every output comes from a register.
+
+A write sampled on ``cfg_valid`` at edge W changes its table at W+1. The first ``act_credit`` counted is the one sampled at the edge after the edge that first samples ``rst_n`` high.
 
 Scan
 ----

@@ -81,7 +81,7 @@ clock         port         ``func``     ``shift``    derivation
 ``ring_clk``  ``ring_clk`` 8 ns         10 ns        125 MHz management ring
 ============= ============ ============ ============ ===============================================
 
-The two clocks are asynchronous in both modes. Every crossing goes through a two-stage synchroniser (``rqd_sync``) or is held data qualified by one, and each is bounded in the constraints by a maximum delay of one ``clk`` period without clock latency. Scan flops in ASAP7 have no asynchronous reset, so every register except the reset synchronisers uses a synchronous reset. Each reset is asserted asynchronously and released by a two-stage synchroniser in its own domain, and each is synchronised into the other domain as well to return the handshakes to idle.
+The two clocks are asynchronous in both modes. Every crossing goes through a two-stage synchroniser (``rqd_sync``) or is held data qualified by one, and each is bounded in the constraints by a maximum delay of one ``clk`` period without clock latency. Scan flops in ASAP7 have no asynchronous reset, so every register except the reset synchronisers uses a synchronous reset. Each reset clears a two-stage synchroniser in its own domain asynchronously and is released by it, and a reset register behind the synchroniser drives the domain's synchronous resets. Registers therefore clear at the second edge after a reset falls, or the third in a partition, which registers its reset on entry. Each reset is synchronised into the other domain as well to return the handshakes to idle.
 
 Clock tree
 ~~~~~~~~~~
