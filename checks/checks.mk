@@ -10,16 +10,23 @@ xreset:
 	XRESET_TOP_NETLIST=$(XRESET_TOP_NETLIST) checks/xreset/xreset.sh netlist $(CHECKS_BUILD)/xreset/netlist
 
 # The reset of resync_wait is removed from a copy of the replay control, so feed_resync
-# stays X after reset and the check must fail.
+# stays X after reset and the check must fail. A reset of 10 ns spans one ring edge, which
+# leaves ring_out_valid X at RE0, so the check must fail on that too.
 XRESET_MUTANT := $(CHECKS_BUILD)/xreset/selftest/rqd_replay_control.sv
+XRESET_SHORT_RESET := 10000
 
 xreset-selftest:
 	mkdir -p $(dir $(XRESET_MUTANT))
 	sed "0,/resync_wait <= 1'b0;/{/resync_wait <= 1'b0;/d}" rtl/rqd_replay_control.sv > $(XRESET_MUTANT)
 	! cmp -s rtl/rqd_replay_control.sv $(XRESET_MUTANT)
 	if checks/xreset/xreset.sh rtl $(CHECKS_BUILD)/xreset/selftest $(XRESET_MUTANT); then \
-	  echo "xreset-selftest: the check passed a design without that reset"; false; \
-	else echo "xreset-selftest: failed as expected"; fi
+	  echo "xreset-selftest: the check passed a design without that reset"; false; fi
+	grep -q '^xreset: feed_resync\[0\] is x at edge E0+0 ' $(CHECKS_BUILD)/xreset/selftest/run.log
+	@echo "xreset-selftest: the design without that reset failed as expected"
+	if XRESET_RESET_LOW=$(XRESET_SHORT_RESET) checks/xreset/xreset.sh rtl $(CHECKS_BUILD)/xreset/selftest_short; then \
+	  echo "xreset-selftest: the check passed a reset of $(XRESET_SHORT_RESET) ps"; false; fi
+	grep -q '^xreset: ring_out_valid is x at edge RE0+0 ' $(CHECKS_BUILD)/xreset/selftest_short/run.log
+	@echo "xreset-selftest: the reset of $(XRESET_SHORT_RESET) ps failed as expected"
 
 # scan: LEVEL and a stitched NETLIST, else one written from the level's placed database
 LEVEL ?= rqd_lane

@@ -6,28 +6,31 @@ The sign-off command leaves some targets to the project. Two short simulations s
 Four-state reset simulation
 ---------------------------
 
-``make xreset`` simulates ``rqd_top`` from a state in which every register and every SRAM word is X. Both clocks run (``clk`` at 969.7 ps, ``ring_clk`` at 8 ns), both resets are held low together for 8 ns, the minimum length, and are released between clock edges. The feed then stays quiet until E0+135. From the edge given in the interface specification (section Reset) on, every control output is sampled mid-cycle and must be 0 or 1:
+``make xreset`` simulates ``rqd_top`` from a state in which every register and every SRAM word is X. Both clocks run (``clk`` at 969.7 ps, ``ring_clk`` at 8 ns). Both resets and every functional input stay X until the resets fall, so no register can lose its X through a quiet input before the reset. Both resets then fall together 1 ns after a ``ring_clk`` edge and are held low for 16 ns, the minimum length, which spans two ``ring_clk`` edges. They are released between clock edges, the inputs go to 0 at the release, and the feed stays quiet until E0+135.
 
-================================================================= ==========
-signal                                                            known from
-================================================================= ==========
-``feed_resync[3:0]``, ``act_valid``                               E0+3
-``ring_out_valid`` (sampled on ``ring_clk``)                      RE0+2
-lane ``busy``, ``upd_valid``, ``unexpected``                      E0+4
-decider ``upd_credit``, ``act_valid``, ``busy``, ``credit_error`` E0+4
-lane ``ready``                                                    E0+132
-================================================================= ==========
+Every control output must be 0 or 1 from the release of its reset. Each is sampled just before every rising edge of its clock, as a register at that edge would take it, from E0 on in the ``clk`` domain and from RE0 on in the ``ring_clk`` domain (interface specification, Reset). No edge falls between the release and E0 or RE0, so the first sample also covers that time.
+
+========================================================================= ========
+signal                                                                    clock
+========================================================================= ========
+``feed_resync[3:0]``, ``act_valid``                                       ``clk``
+``ring_out_valid``                                                        ``ring_clk``
+lane ``ready``, ``busy``, ``upd_valid``, ``unexpected``                   ``clk``
+decider ``upd_credit``, ``act_valid``, ``busy``, ``credit_error``         ``clk``
+========================================================================= ========
+
+A reset that spans one ring edge is too short. The ring's valid registers take their reset from the reset register behind the synchroniser, which goes low only at the first ring edge of a reset, so they clear at the second. After a single edge, ``ring_out_valid`` is still X when the ring master samples it at RE0, and the configuration node's write request can carry X into the core after the core's own reset has ended.
 
 After the quiet phase the testbench grants 16 action credits, sends three messages on each channel (an add by others, our own add and an execute, each to a different lane) and three ring frames (a configuration write, a status read and a read below 0x80). The checks stay on through this traffic, and the run fails unless at least one action and one ring frame come out, so the traffic cannot pass unseen. The testbench prints a table of X samples per signal and ends with ``XRESET PASS`` or ``XRESET FAIL``.
 
 The simulation runs twice:
 
 * on the RTL, as a word-level Yosys netlist (``read_slang``, then ``proc``, ``memory`` and ``opt`` without mapping to gates), with the SRAM model and the clock gate as RTL;
-* on the synthesised netlists of the top and the lane with the kit's ASAP7 cell models, renamed to their RVT twins because the kit ships behavioural models for RVT only. The decider has no netlist yet, so its word-level netlist stands in until one appears under ``build/rqd_decider``.
+* on the synthesised netlists of the top, the lane and the decider with the kit's ASAP7 cell models, renamed to their RVT twins because the kit ships behavioural models for RVT only. Where ``build/rqd_decider`` holds no netlist, the decider's word-level netlist stands in.
 
 The RTL goes through Yosys because Icarus 13 rejects a variable index into an array of packed arrays (for example ``feed_data[index][FEED_LANE_LSB +: 2]`` in ``rqd_crossbar_slice``, a similar select in ``rqd_top``, and the constant function of ``rqd_decider_evaluate``). The word-level netlist keeps every process as written, so its X behaviour is close to the RTL's, but a ``case`` or ``if`` becomes a multiplexer, which passes X from its select where the RTL would pick a branch.
 
-``make xreset-selftest`` removes the reset of ``resync_wait`` from a copy of ``rqd_replay_control`` and expects the check to fail.
+``make xreset-selftest`` runs the RTL view twice and expects each run to fail on the signal named here. The first removes the reset of ``resync_wait`` from a copy of ``rqd_replay_control`` and must find ``feed_resync[0]`` X at E0. The second holds both resets low for 10 ns, one ring edge (``XRESET_RESET_LOW=10000``, in ps), and must find ``ring_out_valid`` X at RE0.
 
 Scan shift simulation
 ---------------------
@@ -51,16 +54,16 @@ The scan runs below shift the final routed netlists (``6_final.v``) of each leve
 ============================================ ========= ============================================
 run                                          time      result
 ============================================ ========= ============================================
-``xreset``, RTL (word-level)                 7 s       pass, 6,676 samples, 8 actions, 3 frames
-``xreset``, netlists of all three levels     18 s      pass, 6,676 samples, 8 actions, 3 frames
-``xreset-selftest``                          8 s       fails as expected
+``xreset``, RTL (word-level)                 10 s      pass, 7,436 samples, 8 actions, 3 frames
+``xreset``, netlists of all three levels     42 s      pass, 7,436 samples, 8 actions, 3 frames
+``xreset-selftest``                          17 s      both runs fail as expected
 ``scan-shift LEVEL=rqd_lane``                32 s      pass, chains 0 and 1 of 1,928 flops each
 ``scan-shift LEVEL=rqd_decider``             20 s      pass, chains 0 and 1 of 1,024 flops each
 ``scan-shift LEVEL=rqd_top``                 60 s      pass, chains 10 and 11 of 2,943 flops, 12 of 322
 ``scan-selftest``                            37 s      both copies fail as expected
 ============================================ ========= ============================================
 
-The netlist run of ``xreset`` used the synthesis netlists of the top, the lane and the decider. In the mutated copy, ``feed_resync`` was X from E0+3 on, the lanes' ``busy`` and ``unexpected`` turned X during the traffic and no action came out. In the self-test with ``SI`` tied low, the trace stops after 920 flops of the lane's chain 1; with ``SE`` tied low, the chain traces but the shift fails.
+The netlist run of ``xreset`` used the synthesis netlists of the top, the lane and the decider, and passes with the released top and with the top of the patched RTL. In the mutated copy, ``feed_resync`` was X from E0 on, the lanes' ``busy`` and ``unexpected`` turned X at E0+158 and E0+160 during the traffic, and no action came out. With the resets held for 10 ns, the RTL view found ``ring_out_valid`` X at RE0 alone. The netlist view found the same, and in addition the decider's ``cfg_valid`` was X from E0+4 to E0+6. The decider's four control outputs and ``act_valid`` then turned X at E0+138, when the first action credits arrived, and the lanes' ``busy`` at E0+168 to E0+170. In the self-test with ``SI`` tied low, the trace stops after 920 flops of the lane's chain 1; with ``SE`` tied low, the chain traces but the shift fails.
 
 Chains 10 and 11 of the top hold an odd number of flops, so they invert. An earlier placed top failed the check because its stitching left port buffers driving the ports' old nets, which the written Verilog showed as two drivers on ``scan_out[10]`` to ``scan_out[12]``. Every top placed since (runs 017 and 020) passes, with each scan output driven by one buffer, but the cause of the earlier fault was not traced further. The lane's stitching now gives a chain's output a buffer of its own wherever the port has none.
 

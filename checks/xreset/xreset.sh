@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of rqd_top under Icarus, on the RTL or on the netlists
-#   xreset.sh rtl|netlist OUTPUT_DIR [RTL_FILE_REPLACEMENT ...]
+#   [XRESET_RESET_LOW=ps] xreset.sh rtl|netlist OUTPUT_DIR [RTL_FILE_REPLACEMENT ...]
 set -euo pipefail
 
 view=$1
@@ -99,7 +99,7 @@ esac
 # compile and run
 iverilog -g2012 -s xreset_tb -o "$out/xreset.vvp" "$root/checks/xreset/xreset_tb.sv" $sources \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; exit 1; }
-vvp -n "$out/xreset.vvp" > "$out/run.log" 2>&1 || true
+vvp -n "$out/xreset.vvp" ${XRESET_RESET_LOW:++reset_low=$XRESET_RESET_LOW} > "$out/run.log" 2>&1 || true
 grep '^xreset\|^XRESET' "$out/run.log"
 
 grep -qx 'XRESET PASS' "$out/run.log" && ! grep -q 'XRESET FAIL' "$out/run.log"

@@ -1,4 +1,4 @@
-// Four-state reset check of rqd_top: no control output is unknown once reset has acted
+// Four-state reset check of rqd_top: no control output is unknown from the release of its reset
 `timescale 1ps / 1fs
 
 module xreset_tb;
@@ -6,26 +6,24 @@ module xreset_tb;
   localparam real CLK_HALF = 484.85;
   localparam real RING_HALF = 4000.0;
   localparam real RING_PHASE = 1234.0;
-  localparam real RESET_LOW = 8000.0;
   localparam int LANES = 4;
-
-  // edges after E0 at which each group must be known (interface page, Reset)
-  localparam int TOP_KNOWN = 3;
-  localparam int PARTITION_KNOWN = 4;
-  localparam int READY_KNOWN = 132;
   localparam int FIRST_ACCEPTED = 133;
-  localparam int RING_KNOWN = 2;
   localparam int RING_CARRIED = 5;
+
+  // Both resets fall 1 ns after a ring edge, so a reset of less than 15 ns spans one ring
+  // edge and one of 16 ns, the default and the least that the interface allows, spans two.
+  localparam real RESET_DELAY = 1000.0;
+  real reset_low = 16000.0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic ring_rst_n = 1'b1;
-  logic [LANES-1:0] feed_valid = '0;
-  logic [LANES-1:0][127:0] feed_data = '0;
-  logic act_credit = 1'b0;
-  logic ring_in_valid = 1'b0;
-  logic [33:0] ring_in_data = '0;
+  logic rst_n = 1'bx;
+  logic ring_rst_n = 1'bx;
+  logic [LANES-1:0] feed_valid = 'x;
+  logic [LANES-1:0][127:0] feed_data = 'x;
+  logic act_credit = 1'bx;
+  logic ring_in_valid = 1'bx;
+  logic [33:0] ring_in_data = 'x;
   logic scan_en = 1'b0;
   logic [12:0] scan_in = '0;
 
@@ -62,15 +60,7 @@ module xreset_tb;
     .scan_out       (scan_out)
   );
 
-  // clocks
-  always #(CLK_HALF) clk = ~clk;
-
-  initial begin
-    #(RING_PHASE);
-    forever #(RING_HALF) ring_clk = ~ring_clk;
-  end
-
-  // edge counters, negative until the first edge that samples the reset released
+  // edge counters, -1 from the release of both resets, so that E0 and RE0 count 0
   integer edge_count = -1000000;
   integer ring_edge_count = -1000000;
   logic released = 1'b0;
@@ -89,9 +79,9 @@ module xreset_tb;
 
   // control outputs
   localparam int CONTROLS = 6 + 4 * LANES + 4;
+  localparam int RING_CONTROL = 5;
 
   logic [CONTROLS-1:0] control;
-  integer known_from [CONTROLS];
   reg [8*40-1:0] control_name [CONTROLS];
   integer x_count [CONTROLS];
   integer first_x_edge [CONTROLS];
@@ -124,61 +114,66 @@ module xreset_tb;
   initial begin
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       control_name[bit_index] = {"feed_resync[", 8'("0" + bit_index), "]"};
-      known_from[bit_index] = TOP_KNOWN;
     end
     control_name[4] = "act_valid";
-    known_from[4] = TOP_KNOWN;
     control_name[5] = "ring_out_valid";
-    known_from[5] = RING_KNOWN;
     for (int lane = 0; lane < LANES; lane++) begin
       control_name[6 + 4 * lane] = {"u_lane", 8'("0" + lane), ".ready"};
       control_name[7 + 4 * lane] = {"u_lane", 8'("0" + lane), ".busy"};
       control_name[8 + 4 * lane] = {"u_lane", 8'("0" + lane), ".upd_valid"};
       control_name[9 + 4 * lane] = {"u_lane", 8'("0" + lane), ".unexpected"};
-      known_from[6 + 4 * lane] = READY_KNOWN;
-      known_from[7 + 4 * lane] = PARTITION_KNOWN;
-      known_from[8 + 4 * lane] = PARTITION_KNOWN;
-      known_from[9 + 4 * lane] = PARTITION_KNOWN;
     end
     control_name[22] = "u_decider.upd_credit";
     control_name[23] = "u_decider.act_valid";
     control_name[24] = "u_decider.busy";
     control_name[25] = "u_decider.credit_error";
-    for (int index = 22; index < CONTROLS; index++) begin
-      known_from[index] = PARTITION_KNOWN;
-    end
     for (int index = 0; index < CONTROLS; index++) begin
       x_count[index] = 0;
       first_x_edge[index] = -1;
     end
   end
 
-  // Sample mid-cycle, when every register output has settled. The ring port is
-  // sampled on its own clock.
+  // Every control output is sampled as the next edge of its clock will see it, from E0
+  // and RE0 on. Between the release and that edge nothing changes, so the sample at E0 or
+  // RE0 also stands for the time from the release.
   task automatic sample(input int index, input int count);
-    if (count >= known_from[index]) begin
+    if (count >= 0) begin
       checked = checked + 1;
       if ($isunknown(control[index])) begin
         if (x_count[index] == 0) begin
           first_x_edge[index] = count;
-          $display("xreset: %0s is %b after edge %0s+%0d (%0t)", control_name[index],
-                   control[index], index == 5 ? "RE0" : "E0", count, $realtime);
+          $display("xreset: %0s is %b at edge %0s+%0d (%0t)", control_name[index], control[index],
+                   index == RING_CONTROL ? "RE0" : "E0", count, $realtime);
         end
         x_count[index] = x_count[index] + 1;
       end
     end
   endtask
 
-  always @(negedge clk) begin
-    for (int index = 0; index < CONTROLS; index++) begin
-      if (index != 5) begin
-        sample(index, edge_count);
+  // clocks, each sampling just before its rising edge
+  initial begin
+    forever begin
+      #(CLK_HALF);
+      if (!clk) begin
+        for (int index = 0; index < CONTROLS; index++) begin
+          if (index != RING_CONTROL) begin
+            sample(index, edge_count + 1);
+          end
+        end
       end
+      clk = ~clk;
     end
   end
 
-  always @(negedge ring_clk) begin
-    sample(5, ring_edge_count);
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      #(RING_HALF);
+      if (!ring_clk) begin
+        sample(RING_CONTROL, ring_edge_count + 1);
+      end
+      ring_clk = ~ring_clk;
+    end
   end
 
   // traffic seen at the ports
@@ -244,17 +239,26 @@ module xreset_tb;
 
     $timeformat(-9, 3, " ns", 0);
 
-    // Registers hold X from the start, with both clocks running. Both resets are then
-    // held low for the minimum length and released between clock edges.
-    #(20 * 2 * CLK_HALF + 100);
+    // Registers, resets and inputs hold X from the start, with both clocks running, so
+    // nothing is flushed before the reset. Both resets are then held low together and
+    // released between clock edges, and the inputs go quiet at the release.
+    void'($value$plusargs("reset_low=%f", reset_low));
+    repeat (3) @(posedge ring_clk);
+    #(RESET_DELAY);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(RESET_LOW);
+    #(reset_low);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    feed_valid = '0;
+    feed_data = '0;
+    act_credit = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
     released = 1'b1;
     edge_count = -1;
     ring_edge_count = -1;
+    $display("xreset: both resets low for %0.3f ns, released at %0t", reset_low / 1000.0, $realtime);
 
     // quiet feed until every lane is ready
     wait (edge_count == FIRST_ACCEPTED + 2);
@@ -294,17 +298,13 @@ module xreset_tb;
     failed = 0;
     $display("xreset: %0d samples checked, %0d actions and %0d ring frames seen", checked, actions,
              frames_out);
-    $display("xreset: %-24s %-10s %-8s %s", "signal", "known from", "X or Z", "first after");
+    $display("xreset: %-24s %-8s %s", "signal", "X or Z", "first at");
     for (int index = 0; index < CONTROLS; index++) begin
       if (x_count[index] == 0) begin
-        $display("xreset: %-24s %-10s %-8d -", control_name[index],
-                 $sformatf("%0s+%0d", index == 5 ? "RE0" : "E0", known_from[index]), x_count[index]);
+        $display("xreset: %-24s %-8d -", control_name[index], x_count[index]);
       end else begin
-        $display("xreset: %-24s %-10s %-8d %0d", control_name[index],
-                 $sformatf("%0s+%0d", index == 5 ? "RE0" : "E0", known_from[index]), x_count[index],
-                 first_x_edge[index]);
-      end
-      if (x_count[index] != 0) begin
+        $display("xreset: %-24s %-8d %0s+%0d", control_name[index], x_count[index],
+                 index == RING_CONTROL ? "RE0" : "E0", first_x_edge[index]);
         failed = failed + 1;
       end
     end
