@@ -9,7 +9,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
    int last_action_core_edge = 0;
    int action_edges [$];
    int action_keys [$];
-@@ -437,9 +438,13 @@
+@@ -438,9 +439,13 @@
        action_count++;
        if (action.kind < 3)
          kind_count[action.kind]++;
@@ -26,7 +26,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
        last_action_core_edge = core_edge;
        if (record_action_edges) begin
          action_edges.push_back(core_edge);
-@@ -551,8 +556,8 @@
+@@ -553,8 +558,8 @@
    // ------------------------------------------------------------------
    // resets
  
@@ -37,7 +37,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
      rst_n = 0;
      core_reset_held = 1;
      model.core_reset(core_edge);
-@@ -565,7 +570,7 @@
+@@ -567,7 +572,7 @@
      forced_grants = 0;
      fork
        begin
@@ -46,7 +46,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
          rst_n = 1;
        end
      join_none
-@@ -2112,6 +2117,500 @@
+@@ -2170,6 +2175,500 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -510,7 +510,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
 +  // are held for several ring periods.
 +  task automatic test_ring_reset();
 +    real phases [7] = '{0.4, 1.9, 3.4, 4.9, 6.4, 2.6, 5.2};
-+    int periods [7] = '{1, 1, 1, 1, 1, 5, 3};
++    int periods [7] = '{2, 2, 2, 2, 2, 5, 3};
 +
 +    probe_actions = 1;
 +    stream_mode = STREAM_SETUP;
@@ -547,7 +547,7 @@ Ring write in core reset: the reset test also streams ring writes across core re
  
    initial begin
      int limit_us = 300;
-@@ -2164,9 +2663,19 @@
+@@ -2222,9 +2721,19 @@
        "sequences": test_sequences();
        "burst": test_burst();
        "wake": test_wake();

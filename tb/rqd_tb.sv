@@ -60,7 +60,7 @@ module rqd_tb;
   random_source rng;
 
   localparam real RING_PERIOD_NS = 8.0;
-  localparam real RESET_NS = 8.0;
+  localparam real RESET_NS = 2 * RING_PERIOD_NS;
 
   // clocks
   initial begin
@@ -406,6 +406,7 @@ module rqd_tb;
   int last_action_core_edge = 0;
   int action_edges [$];
   int action_keys [$];
+  action_t recorded_actions [$];
   bit record_action_edges = 0;
   int window_first = 0;
   int window_last = -1;
@@ -444,6 +445,7 @@ module rqd_tb;
       if (record_action_edges) begin
         action_edges.push_back(core_edge);
         action_keys.push_back(int'(action.instr) * 2 + int'(action.side));
+        recorded_actions.push_back(action);
       end
       if (core_edge >= window_first && core_edge <= window_last)
         window_actions++;
@@ -870,6 +872,19 @@ module rqd_tb;
     end
   endtask
 
+  // The configuration port keeps the address and data of its last write
+  // through a core reset, and the decider samples them in every cycle. So
+  // the last write before a checked core reset goes to the entry that the
+  // first quotes after it read (bid side, relative position 2), where a
+  // decider that stores that write again after the reset shows.
+  localparam int MARK_ADDRESS = 'h12;
+  localparam int MARK_VALUE = 77;
+
+  task automatic write_mark();
+    ring_write(MARK_ADDRESS, MARK_VALUE);
+    run(edges_for_ring_cycles(12) + 20);
+  endtask
+
   // ------------------------------------------------------------------
   // status
 
@@ -1097,6 +1112,24 @@ module rqd_tb;
       for (int key = 0; key < 6; key++)
         if (!model.has_action[lane * QUOTES + key] || !model.same_action(model.last_action[lane * QUOTES + key], expected[lane][key]))
           fail($sformatf("lane %0d key %0d: wrong decision at a best candidate score of %0d: %s, expected %s", lane, key, (key < 2) ? 1 : 0, action_text(model.last_action[lane * QUOTES + key]), action_text(expected[lane][key])));
+  endtask
+
+  // our orders of 4,096 to 100,000 at every quote, for the upper bits of
+  // every product
+  task automatic check_large_orders();
+    for (int key = 0; key < QUOTES; key++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_model book = model.lanes[lane];
+        int level = rng.below(LEVELS);
+        int room = TOTAL_LIMIT - 1 - int'(book.totals[key][level]);
+        int size = rng.between(4096, 100000);
+        if (book.quote_valid[key])
+          lane_script[lane].push_back(make_message(TYPE_DELETE, lane, key / 2, key % 2, book.quote_level[key], own_handle(lane, key), 0, 1));
+        lane_script[lane].push_back(make_message(TYPE_ADD, lane, key / 2, key % 2, level, free_handle(lane), (size < room) ? size : room, 1));
+      end
+      wait_scripts();
+    end
+    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -1647,6 +1680,8 @@ module rqd_tb;
 
     check_total_updates();
     check_score_edges();
+    configure(standard_tables());
+    check_large_orders();
 
     // every refused kind, on every lane
     for (int lane = 0; lane < LANES; lane++)
@@ -1806,10 +1841,15 @@ module rqd_tb;
 
   // The first accesses after a core reset: a message captured at
   // E0+132 is dropped and counted, one at E0+133 is taken, and of the
-  // grants at E0+1 to E0+3 only the last counts.
+  // grants at E0+1 to E0+3 only the last counts. The quotes taken rest at
+  // the marked entry, and each first action must be the decision of tables
+  // that are all 0, in every field.
   task automatic first_accesses_after_core_reset(bit read_status);
     int seen;
+    int key = quote_key(15, 0);
     bit [23:0] status_word;
+    decider_tables empty = new();
+    decider_tables marked = new();
     credit_mode = CREDIT_NONE;
     reset_grants = 3'b111;
     wait_core_up();
@@ -1827,21 +1867,41 @@ module rqd_tb;
     traffic = TRAFFIC_OFF;
     wait_core_edge(core_e0 + FIRST_ACCEPTED - 3);
     for (int lane = 0; lane < LANES; lane++)
-      send(lane, make_message(TYPE_ADD, lane, 15, 0, 2, 500, 700, 1));
+      send(lane, make_message(TYPE_ADD, lane, 14, 1, 3, 501, 900, 1));
     tick();
     for (int lane = 0; lane < LANES; lane++)
-      send(lane, make_message(TYPE_ADD, lane, 14, 1, 3, 501, 900, 1));
+      send(lane, make_message(TYPE_ADD, lane, 15, 0, 2, 500, 700, 1));
     tick();
     if (core_edge != core_e0 + FIRST_ACCEPTED - 1)
       fail("bench: first messages not placed at E0+132 and E0+133");
+
     seen = actions;
+    record_action_edges = 1;
+    action_edges.delete();
+    action_keys.delete();
+    recorded_actions.delete();
     run(100);
     if (actions - seen != 1)
       fail($sformatf("%0d actions on the grants at E0+1 to E0+3, expected 1", actions - seen));
     credit_mode = CREDIT_FULL;
     run(60);
+    record_action_edges = 0;
     if (actions - seen != 4)
       fail($sformatf("%0d actions for the four quotes taken at E0+133", actions - seen));
+
+    // every field against empty tables
+    marked.write(7'(MARK_ADDRESS), 24'(MARK_VALUE));
+    foreach (recorded_actions[i]) begin
+      action_t action = recorded_actions[i];
+      int lane = int'(action.instr) >> 4;
+      update_t state = model.lanes[lane].state(key);
+      action_t expected = empty.decide(state, lane);
+      expected.sequence_number = 11'(i);
+      if (model.same_action(expected, marked.decide(state, lane)))
+        fail($sformatf("bench: the marked entry does not show in the first action of lane %0d", lane));
+      if (action != expected)
+        fail($sformatf("first action %0d after a core reset is %s, expected %s with every table at 0", i, action_text(action), action_text(expected)));
+    end
   endtask
 
   // A ring frame sampled before ring edge E0+5 is lost, and one sampled at
@@ -1894,13 +1954,8 @@ module rqd_tb;
     traffic_percent = 60;
     run(300);
 
-    // The last table write before the reset is the bid-side adverse cost at
-    // relative position 2, where the first quotes after the reset rest.
-    // They must still see every table at 0.
-    ring_write('h12, 77);
-    run(edges_for_ring_cycles(12) + 20);
-
     // rst_n alone, in mid-traffic, with action credits in flight
+    write_mark();
     if (outstanding() == 0)
       fail("bench: no credits in flight before the core reset");
     if (model.unexpected[0] == 0)
@@ -1937,6 +1992,7 @@ module rqd_tb;
     // both together
     traffic = TRAFFIC_RANDOM;
     run(200);
+    write_mark();
     both_resets();
     final_check("after both resets");
     configure(standard_tables());
@@ -2092,6 +2148,7 @@ module rqd_tb;
       configure(standard_tables());
       traffic = TRAFFIC_RANDOM;
       run(200);
+      write_mark();
       resets_alone();
       final_check("after each reset alone");
     end else begin
@@ -2101,6 +2158,7 @@ module rqd_tb;
       configure(standard_tables());
       traffic = TRAFFIC_RANDOM;
       run(200);
+      write_mark();
       both_resets();
       final_check("after both resets");
     end
