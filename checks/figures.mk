@@ -38,7 +38,7 @@ figures-clock:
 	mkdir -p $(FIGURES_CLOCK)
 	$(call figures_partition_clock,rqd_lane,$(FIGURES_LANE_ODB),$(FIGURES_LANE_SPEF))
 	$(call figures_partition_clock,rqd_decider,$(FIGURES_DECIDER_ODB),$(FIGURES_DECIDER_SPEF))
-	$(FIGURES)/clock_levels.py $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
+	$(FIGURES)/clock_levels.py --pending signoff/pending $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
 	  $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log
 
 # Worst scan_en paths of a level at one corner, in shift by default, on the flow's final
@@ -88,21 +88,40 @@ figures-selftest:
 	else echo "figures-selftest: idle power with the clock gates held open failed as expected"; fi
 	$(MAKE) --no-print-directory figures-clock-selftest
 
-# A copy of the tap report with lane 0's tap 30 ps late must fail on the tap spread.
+# The released top's tap report at SS (top-tap-selftest) must fail on the tap spread, since
+# the top logic's taps come well ahead of the partitions', and so must a copy with lane 0's
+# tap 30 ps late. A copy with the top logic's three taps moved to the partition taps' mean
+# must pass it.
+FIGURES_RELEASED_TAP ?= $(BUILD)/rqd_top/taps/selftest_released.log
 FIGURES_LATE_TAP := $(FIGURES_BUILD)/selftest/clock/tap_late_lane0.log
+FIGURES_EVEN_TAP := $(FIGURES_BUILD)/selftest/clock/tap_even.log
+
+# $(1) tap report that must fail on the spread, $(2) what it holds
+figures_spread_fails = if $(FIGURES)/clock_levels.py $(1) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
+	     $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log > $(basename $(1)).out; then \
+	  echo "figures-clock-selftest: $(2) passed"; false; \
+	elif ! grep '^figure tap_spread .*FAIL' $(basename $(1)).out; then \
+	  cat $(basename $(1)).out; echo "figures-clock-selftest: $(2) failed on something other than the spread"; false; \
+	else echo "figures-clock-selftest: $(2) failed as expected"; fi
 
 figures-clock-selftest:
 	mkdir -p $(dir $(FIGURES_LATE_TAP)) $(FIGURES_CLOCK)
 	$(call figures_partition_clock,rqd_lane,$(FIGURES_LANE_ODB),$(FIGURES_LANE_SPEF))
 	$(call figures_partition_clock,rqd_decider,$(FIGURES_DECIDER_ODB),$(FIGURES_DECIDER_SPEF))
+	test -f $(FIGURES_RELEASED_TAP)
+	$(call figures_spread_fails,$(FIGURES_RELEASED_TAP),the released top)
 	awk '$$1 == "u_lane0" { $$2 = sprintf("%.1f", $$2 + 30.0) } { print }' $(FIGURES_TAP_LOG) > $(FIGURES_LATE_TAP)
 	! cmp -s $(FIGURES_TAP_LOG) $(FIGURES_LATE_TAP)
-	if $(FIGURES)/clock_levels.py $(FIGURES_LATE_TAP) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
-	     $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log > $(FIGURES_LATE_TAP:.log=.out); then \
-	  echo "figures-clock-selftest: a tap 30 ps late passed"; false; \
-	elif ! grep '^figure tap_spread .*FAIL' $(FIGURES_LATE_TAP:.log=.out); then \
-	  cat $(FIGURES_LATE_TAP:.log=.out); echo "figures-clock-selftest: failed on something other than the spread"; false; \
-	else echo "figures-clock-selftest: a tap 30 ps late failed as expected"; fi
+	$(call figures_spread_fails,$(FIGURES_LATE_TAP),a partition tap 30 ps late)
+	awk 'FNR == NR { if ($$1 ~ /^u_(lane[0-9]|decider)$$/ && NF >= 5) { total += $$2; count++ } next } \
+	  $$1 ~ /^clk_tap_/ { $$2 = sprintf("%.1f", total / count) } { print }' \
+	  $(FIGURES_TAP_LOG) $(FIGURES_TAP_LOG) > $(FIGURES_EVEN_TAP)
+	! cmp -s $(FIGURES_TAP_LOG) $(FIGURES_EVEN_TAP)
+	$(FIGURES)/clock_levels.py $(FIGURES_EVEN_TAP) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log \
+	  $(FIGURES_CLOCK)/rqd_decider_$(FIGURES_CORNER).log > $(FIGURES_EVEN_TAP:.log=.out) || true
+	if grep '^figure tap_spread .*PASS' $(FIGURES_EVEN_TAP:.log=.out); then \
+	  echo "figures-clock-selftest: the top logic's taps at the partitions' mean passed the spread as expected"; \
+	else cat $(FIGURES_EVEN_TAP:.log=.out); echo "figures-clock-selftest: even taps did not pass the spread"; false; fi
 	if $(FIGURES)/clock_levels.py $(FIGURES_TAP_LOG) $(FIGURES_CLOCK)/rqd_lane_$(FIGURES_CORNER).log; then \
 	  echo "figures-clock-selftest: a missing partition passed"; false; \
 	else echo "figures-clock-selftest: a missing partition failed as expected"; fi

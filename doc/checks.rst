@@ -44,7 +44,7 @@ The testbench then drives a pseudo-random pattern into every chain for the longe
 What these checks leave out
 ---------------------------
 
-Neither check models timing: the cell models run with zero delay, so a race between the gated and ungated clock branches is not seen. The reset simulation covers one reset of both domains together from an all-X start, not each reset alone or a reset in mid-traffic, which the top-level testbench covers. Its run ``test=cold`` starts both domains from Verilator's random register contents (``+verilator+rand+reset+2`` with the seed in the run's plusargs) and holds each reset alone, and then both together, low for exactly 8 ns. A second run of it with ``+first=both`` and another seed puts both resets together first, so that they too are released from the random contents. Verilator has no X, so an unreset register shows there as a wrong value against the reference model. The reset simulation checks control outputs only, not data. The scan simulation does not check capture, the clock gates under ``scan_en`` beyond their being open, or the order of flops in a chain.
+Neither check models timing: the cell models run with zero delay, so a race between the gated and ungated clock branches is not seen. The reset simulation covers one reset of both domains together from an all-X start, not each reset alone or a reset in mid-traffic, which the top-level testbench covers. Its run ``test=cold`` starts both domains from Verilator's random register contents (``+verilator+rand+reset+2`` with the seed in the run's plusargs) and holds each reset alone, and then both together, low for exactly 16 ns, the least length. A second run of it with ``+first=both`` and another seed puts both resets together first, so that they too are released from the random contents. Verilator has no X, so an unreset register shows there as a wrong value against the reference model. The reset simulation checks control outputs only, not data. The scan simulation does not check capture, the clock gates under ``scan_en`` beyond their being open, or the order of flops in a chain.
 
 Results
 -------
@@ -238,11 +238,11 @@ The figure is an estimate. The simulation has zero delay, so glitches are not co
 Clock across levels
 ~~~~~~~~~~~~~~~~~~~
 
-The clock targets cover every register of the chip, counted from the ``clk`` port: the arrivals at the five partition taps may spread by at most 20 ps, all registers of all levels by at most 100 ps (core skew), and none may see the clock later than 595 ps. The top's tap report (``make top-tap-report``) gives the arrival at each partition's clock pin and the earliest and latest of the top's own registers at one corner. ``make figures-clock FIGURES_CORNER=slow`` adds each partition's own tree to its taps. ``partition_clock.tcl`` times the partition's final database with its SPEF, its own constraints in ``func`` mode and propagated clocks, and takes the earliest and latest late arrival at its register clock pins (SRAM clock pins excluded). The port's driving cell is dropped, so that the arrival counts from the pin, where the tap report ends. ``clock_levels.py`` then adds these to each tap and gives the three figures. ``FIGURES_TAP_LOG`` names another tap report.
+The clock targets cover every register of the chip, counted from the ``clk`` port: the arrivals at every tap of the H-tree may spread by at most 20 ps, all registers of all levels by at most 100 ps (core skew), and none may see the clock later than 595 ps. The H-tree has eight taps, one at each partition's clock pin and three for the top logic (``clk_tap_top`` for its gated registers, ``clk_tap_write`` for the write gates and ``clk_tap_free`` for the registers that never stop). The top's tap report (``make top-tap-report``) gives the arrival at each partition's clock pin, at the pin that drives each of the top's tap nets, and the earliest and latest of the top's own registers at one corner, and fails when the eight taps spread by more than 20 ps. ``make figures-clock FIGURES_CORNER=slow`` adds each partition's own tree to its taps. ``partition_clock.tcl`` times the partition's final database with its SPEF, its own constraints in ``func`` mode and propagated clocks, and takes the earliest and latest late arrival at its register clock pins (SRAM clock pins excluded). The port's driving cell is dropped, so that the arrival counts from the pin, where the tap report ends. ``clock_levels.py`` then adds these to each tap and gives the three figures. ``FIGURES_TAP_LOG`` names another tap report.
 
 The figures are estimates, because the tap report is made on the top's clock tree database with placement parasitics and the partitions' timing views, while the partitions' own arrivals come from their routed databases.
 
-``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later in a copy of the tap report and expects the tap spread to fail. It also leaves the decider's arrivals out and expects the script to fail.
+``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later, and in a second copy the free tap 30 ps earlier, in copies of the tap report and expects the tap spread to fail on each. It expects the same of the released top's tap report at SS, and it leaves the decider's arrivals out and expects the script to fail. ``make top-tap-selftest`` expects the tap report to fail on a copy of the top's clock tree with lane 0's branch buffer moved 60 um, and on the released routed top, whose own taps come about 50 ps ahead of the partitions'.
 
 Scan enable paths
 ~~~~~~~~~~~~~~~~~

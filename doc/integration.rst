@@ -50,7 +50,7 @@ Within a feed channel the valid pin is the northmost and the data bits follow in
 Clocks
 ------
 
-``clk`` must be the 1.03125 GHz core clock (969.697 ps), the feed line rate divided by 25. ``ring_clk`` runs at 125 MHz from any source, since every crossing between the two is synchronised. In scan shift both run at 100 MHz from the tester.
+``clk`` must be the 1.03125 GHz core clock (969.697 ps), the feed line rate divided by 25. ``ring_clk`` runs at 125 MHz from any source, since every crossing between the two is synchronised, but both clocks must run while a reset is held (`Resets`_). In scan shift both run at 100 MHz from the tester.
 
 Every port delay of the block counts from the mean arrival of ``clk`` at the top's own registers, not from the ``clk`` pin. The book builder must launch the feed, and order entry must capture the actions and launch ``act_credit``, with registers that see the clock at that mean arrival. Chip-level timing sets it as the latency of those registers' clock at each corner:
 

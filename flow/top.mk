@@ -119,7 +119,7 @@ top-partition-insertion:
 	done
 
 top-tap-report: top-partition-insertion
-	status=0; \
+	status=0; export TAP_PENDING=$(abspath signoff/pending); \
 	if [ -f $(TOP_RESULTS)/6_final.spef ]; then \
 	  odb=$(TOP_RESULTS)/6_final.odb; export TAP_SPEF=$(TOP_RESULTS)/6_final.spef; else odb=$(TOP_BUILD)/cts.odb; fi; \
 	for corner in $(TOP_CORNERS); do \
@@ -128,7 +128,10 @@ top-tap-report: top-partition-insertion
 	done; \
 	exit $$status
 
-# The tap report must fail on a copy of the tree with one lane's branch buffer moved away.
+# The tap report must fail on a copy of the tree with one lane's branch buffer moved away,
+# and on the released routed top, whose own taps come some 50 ps ahead of the partitions'.
+TOP_RELEASED_RESULTS = $(TOP_BUILD)/results/asap7/rqd_top/base
+
 top-tap-selftest:
 	mkdir -p $(TOP_TAPS)
 	FAULT_IN=$(TOP_BUILD)/cts.odb FAULT_OUT=$(TOP_TAPS)/moved_branch.odb \
@@ -136,7 +139,13 @@ top-tap-selftest:
 	if $(call top_tap_report,$(TOP_TAPS)/moved_branch.odb,slow) > $(TOP_TAPS)/selftest.log 2>&1; then \
 	  echo "tap report passed a tree with a moved branch buffer"; exit 1; \
 	fi
-	grep -E "^(u_lane0|partition tap spread|FAIL)" $(TOP_TAPS)/selftest.log
+	grep -E "^(u_lane0|tap spread|FAIL)" $(TOP_TAPS)/selftest.log
+	if TAP_SPEF=$(TOP_RELEASED_RESULTS)/6_final.spef $(call top_tap_report,$(TOP_RELEASED_RESULTS)/6_final.odb,slow) \
+	  > $(TOP_TAPS)/selftest_released.log 2>&1; then \
+	  echo "tap report passed the released top"; exit 1; \
+	fi
+	grep -E "^(clk_tap_|tap spread|FAIL)" $(TOP_TAPS)/selftest_released.log
+	grep -q "^FAIL: tap spread" $(TOP_TAPS)/selftest_released.log
 
 # Global route of the tree and the top's nets, with the trunk on M6 and M7. Repair after
 # global routing waits until the scan enable paths into the ring are constrained apart.

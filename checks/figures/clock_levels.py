@@ -10,6 +10,7 @@ SKEW_LIMIT_PS = 100.0
 INSERTION_LIMIT_PS = 595.0
 INSTANCES = {"u_lane0": "rqd_lane", "u_lane1": "rqd_lane", "u_lane2": "rqd_lane", "u_lane3": "rqd_lane",
              "u_decider": "rqd_decider"}
+TOP_TAPS = ("clk_tap_top", "clk_tap_write", "clk_tap_free")
 
 
 def fail(text):
@@ -24,9 +25,18 @@ def read(path):
         fail(str(error))
 
 
+def pending_figures(path):
+    """Figures listed as open in the project's pending file (rows figures:NAME)"""
+    return set(re.findall(r"^figures:(\S+)\s", read(path), re.M))
+
+
 def main():
+    pending = set()
+    if len(sys.argv) > 2 and sys.argv[1] == "--pending":
+        pending = pending_figures(sys.argv[2])
+        del sys.argv[1:3]
     if len(sys.argv) < 3:
-        print("usage: clock_levels.py TAP_REPORT_LOG PARTITION_CLOCK_LOG...", file=sys.stderr)
+        print("usage: clock_levels.py [--pending FILE] TAP_REPORT_LOG PARTITION_CLOCK_LOG...", file=sys.stderr)
         return 1
 
     # the top's tap report
@@ -37,11 +47,11 @@ def main():
         fail(f"{sys.argv[1]} has no tap report header or no line for the top's registers")
     corner = header.group(1)
     taps = {}
-    for instance in INSTANCES:
-        row = re.search(rf"^{instance}\s+(-?[\d.]+)\s", report, re.M)
+    for tap in (*INSTANCES, *TOP_TAPS):
+        row = re.search(rf"^{tap}\s+(-?[\d.]+)\s", report, re.M)
         if not row:
-            fail(f"{sys.argv[1]} gives no tap arrival for {instance}")
-        taps[instance] = float(row.group(1))
+            fail(f"{sys.argv[1]} gives no tap arrival for {tap}")
+        taps[tap] = float(row.group(1))
 
     # each partition's registers from its own clk pin
     own = {}
@@ -63,6 +73,8 @@ def main():
     earliest = float(registers.group(2))
     latest = float(registers.group(3))
     print(f"{'top':12} {int(registers.group(1)):6} {'':>8} {earliest:9.1f} {latest:8.1f}")
+    for tap in TOP_TAPS:
+        print(f"{tap:12} {'':>6} {taps[tap]:8.1f}")
     for instance, level in INSTANCES.items():
         count, early, late = own[level]
         first, last = taps[instance] + early, taps[instance] + late
@@ -75,8 +87,13 @@ def main():
                                ("core_skew", latest - earliest, SKEW_LIMIT_PS),
                                ("insertion", latest, INSERTION_LIMIT_PS)):
         verdict = "PASS" if value <= limit else "FAIL"
+        note = "estimate"
+        if name in pending and verdict == "FAIL":
+            verdict, note = "OPEN", "estimate; listed as pending"
+        elif name in pending:
+            verdict, note = "FAIL", "estimate; met, so its pending row must go"
         failed += verdict == "FAIL"
-        print(f"figure {name:11} {value:7.1f} ps  limit {limit:.0f} ps  {verdict} (estimate)")
+        print(f"figure {name:11} {value:7.1f} ps  limit {limit:.0f} ps  {verdict} ({note})")
     return 1 if failed else 0
 
 

@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
     dict set taps [$inst getName] [clock_arrival [$inst getName]/clk]
   }
 }
-set spread [expr {[tcl::mathfunc::max {*}[dict values $taps]] - [tcl::mathfunc::min {*}[dict values $taps]]}]
 
 # the top's own registers on clk
 set top_arrivals {}
@@ -55,10 +54,13 @@ foreach pin [all_registers -clock clk -clock_pins] {
 set top_min [tcl::mathfunc::min {*}$top_arrivals]
 set top_max [tcl::mathfunc::max {*}$top_arrivals]
 set target [expr {[::tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-foreach tap {clk_tap_top clk_tap_free} {
+# the top logic's taps, at the pin that drives each tap net
+foreach tap {clk_tap_top clk_tap_write clk_tap_free} {
   dict set top_taps $tap [clock_arrival [get_full_name [get_pins -of_objects [get_nets $tap] -filter "direction == output"]]]
   dict set tree_means $tap [mean_arrival [tree_sinks [$block findNet $tap]]]
 }
+set arrivals [concat [dict values $taps] [dict values $top_taps]]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 
 # Each partition's own insertion delay comes from its built tree at this corner, where one
 # has been measured.
@@ -89,7 +91,7 @@ dict for {name time} $top_taps {
   puts [format "%-16s %10.1f %10s %10.1f (mean of its tree)" $name $time "" [dict get $tree_means $name]]
 }
 puts ""
-puts [format "partition tap spread %.1f ps (limit %.0f ps)" $spread $spread_limit]
+puts [format "tap spread %.1f ps over %d taps (limit %.0f ps)" $spread [llength $arrivals] $spread_limit]
 puts [format "top registers on clk: %d, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
   [llength $top_arrivals] $top_min $top_max $target [expr {$top_max - $top_min}]]
 puts [format "common insertion target (mean of the top's registers) %.1f ps, limit %.0f ps" $target $insertion_limit]
@@ -123,8 +125,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$spread > $spread_limit} {
-  puts [format "FAIL: partition tap spread %.1f ps exceeds %.0f ps" $spread $spread_limit]
-  exit 1
+# A miss listed in the project's pending file (TAP_PENDING) stays open, and the row must go
+# once the spread is met.
+set listed 0
+if {[info exists ::env(TAP_PENDING)]} {
+  set channel [open $::env(TAP_PENDING)]
+  set listed [regexp -line {^figures:tap_spread\s} [read $channel]]
+  close $channel
 }
-puts "PASS: partition tap spread within $spread_limit ps"
+if {$spread > $spread_limit && $listed} {
+  puts [format "OPEN: tap spread %.1f ps exceeds %.0f ps, listed as pending" $spread $spread_limit]
+} elseif {$spread > $spread_limit} {
+  puts [format "FAIL: tap spread %.1f ps exceeds %.0f ps" $spread $spread_limit]
+  exit 1
+} elseif {$listed} {
+  puts [format "FAIL: tap spread %.1f ps is within %.0f ps, so its pending row must go" $spread $spread_limit]
+  exit 1
+} else {
+  puts "PASS: tap spread within $spread_limit ps"
+}

@@ -71,7 +71,7 @@ The Murphi models of the lane pass (`make model`, outside CI).
 * Flat timing passes with thin margins: setup +2.2 ps at SS and hold +5.4 ps at FF in run 039 (+2.5 and +1.2 ps on the released design in run 036). The worst flat hold is now the top's own path (slice 0's `held_data[40]` into `g_entry[0].word[40]`); the lane's thinnest path, +1.2 ps at FF alone in the released lane, has +7.9 ps since the lane's scan enable ECO put a hold buffer into it.
 * The flat session keeps only the top's piece of a net that crosses a partition's edge, which reads those outputs a little early (checks, Flat timing across levels).
 * The partitions' timing views measure the clock-to-output arcs (early in the fast view, late in the slow and typical views); the inputs' setup and hold arcs are the model's own and are not measured. The fast view reads setup with early arcs and the slow view hold with late ones; flat timing is the check for both.
-* Eight mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; the testbench's list of survivors (Surviving mutants) gives the reason for each.
+* Six mutants survive the testbench. Each changes only power, a cycle that the ports cannot fix, or a state that the credit rules never reach; the testbench's list of survivors (Surviving mutants) gives the reason for each.
 * Icarus rejects some of the RTL's packed-array selects, so the four-state reset check runs the RTL as a word-level Yosys netlist, which treats every `if` as a multiplexer (see Checks beside the sign-off).
 * The flow's own SDC has the func mode's minimum input delay of 30 ps, which hid a shift-mode hold miss in the lane (run 101). The partitions' back end repairs hold once more after global route with a minimum of 0.
 * The tree builder does not balance a gated branch against the registers beside it, so delay buffers balance the top's trees after it. They balance at SS, and some skew returns at FF.
