@@ -242,7 +242,7 @@ The clock targets cover every register of the chip, counted from the ``clk`` por
 
 The figures are estimates, because the tap report is made on the top's clock tree database with placement parasitics and the partitions' timing views, while the partitions' own arrivals come from their routed databases.
 
-``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later, and in a second copy the free tap 30 ps earlier, in copies of the tap report and expects the tap spread to fail on each. It expects the same of the released top's tap report at SS, and it leaves the decider's arrivals out and expects the script to fail. ``make top-tap-selftest`` expects the tap report to fail on a copy of the top's clock tree with lane 0's branch buffer moved 60 um, and on the released routed top, whose own taps come about 50 ps ahead of the partitions'.
+``make figures-clock-selftest`` (part of ``figures-selftest``) moves lane 0's tap 30 ps later, and in a second copy the free tap 30 ps earlier, in copies of the tap report and expects the tap spread to fail on each. It expects the same of the released top's tap report at SS, and it leaves the decider's arrivals out and expects the script to fail. ``make top-tap-selftest`` expects the tap report to fail on a copy of the top's clock tree with lane 0's branch buffer moved 60 um, and on the released routed top, whose write gates' tap comes 163.1 ps ahead of the earliest partition tap at SS (run 040).
 
 Scan enable paths
 ~~~~~~~~~~~~~~~~~
@@ -268,7 +268,8 @@ SLVT           lane                  3.14% (827 of 26,377 cells)                
 SLVT           decider               10.57% (2,414 of 22,840 cells)               PASS
 SLVT           top                   13.42% (4,271 of 31,829 cells)               PASS
 idle power     all three             2.69% of the workload's power (estimate)     PASS
-tap spread     top, SS               14.2 ps (10.7 TT, 9.2 FF; estimate)          PASS
+tap spread     top, SS               177.2 ps over every tap (124.5 TT, 95.2 FF;  OPEN
+                                     run 040; estimate)
 core skew      all levels, SS        77.5 ps (51.3 TT, 53.1 FF; estimate)         PASS
 insertion      all levels, SS        561.5 ps (estimate)                          PASS
 ============== ===================== ============================================ ========

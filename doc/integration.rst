@@ -64,7 +64,7 @@ FF     286.8             266.1 to 312.2     65.8                   64.1 to 68.1
 
 The arrivals count from the clock pin and are measured over the top's own registers (5890 on ``clk``, 326 on ``ring_clk``) on the routed database with extracted parasitics (run 036).
 
-The partitions' registers see the clock later than the top's, by their own tree behind each tap. The taps are balanced to each other by the H-tree (``flow/rqd_top/htree.tcl``) and its tap report:
+Each partition's registers see the clock through its own tree behind its tap. The H-tree (``flow/rqd_top/htree.tcl``) balances the partitions' five taps to each other, and the top logic's three taps lead them, the write gates' tap most (specification, Clock tree). The tap report gives these arrivals:
 
 ==================== ===== ===== =====
 tap (arrival in ps)  SS    TT    FF
@@ -75,11 +75,12 @@ tap (arrival in ps)  SS    TT    FF
 ``u_lane2``          350.7 247.4 190.1
 ``u_lane3``          340.0 239.4 182.9
 ``clk_tap_top``      292.2 208.5 160.4
+``clk_tap_write``    176.9 125.6 96.8
 ``clk_tap_free``     295.3 211.2 162.5
-partition tap spread 14.2  10.7  9.2
+spread, every tap    177.2 124.5 95.2
 ==================== ===== ===== =====
 
-The figures are run 036's. The tap report is an estimate: it reads the partitions' own trees from their routed databases and the top's trunk from its extracted layout.
+The figures are run 040's, on the released top's final database, whose clock tree the ECO leaves as it is. The tap spread misses its 20 ps target at every corner. The tap report is an estimate: it reads the partitions' own trees from their routed databases and the top's trunk from its extracted layout.
 
 With that latency in place the budgets outside the block are:
 

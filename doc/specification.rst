@@ -86,9 +86,9 @@ The two clocks are asynchronous in both modes. Every crossing goes through a two
 Clock tree
 ~~~~~~~~~~
 
-A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and one for top logic. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target of 190 ps at SS (the lane's unpadded tree), so that the lanes (with SRAMs) and the decider (without) reach their registers at the same time. Buffers between the clock pin and the tree's root pad the decider to the target.
+A scripted H-tree on M6 and M7 carries ``clk`` from the die centre to a tap at each lane's clock pin (four points symmetric about the centre), one at the decider and three for the top logic beside the root: ``clk_tap_top`` for its gated registers, ``clk_tap_write`` for the write gates and ``clk_tap_free`` for the registers that never stop. The clock port enters at the north edge and reaches the root beside the decider. Each partition builds its own tree from its clock pin to a common insertion-delay target of 190 ps at SS (the lane's unpadded tree), so that the lanes (with SRAMs) and the decider (without) reach their registers at the same time. Buffers between the clock pin and the tree's root pad the decider to the target.
 
-The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. For the taps, each partition's own tree is measured on its routed database, and the taps' arrival is estimated with the trunk's own wire (M6 across and M7 up and down, with the resistance divided by the trunk rule's widening of five). With the M5 wire of the trees below the taps, a lane's tap read 346 ps at SS on run 025's tree against 320 ps extracted once routed, and 313 ps with the trunk's wire; the top's own trees read within 2% of extraction. On the routed database the ECO then brings the mean arrival of the top's registers and of the partitions' registers (tap arrival plus the partition's own tree, measured on its routed database) together. Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021). The timing ECO routes every signal net again on its guides, and the trunk's nets with them under their non-default rule (66 markers on M6 and M7 in run 024, where the trunk was kept at the old spacing). An electrical ECO round follows on the extracted database: it resizes the buffer behind each pin over the slew limit, evens out the partitions' taps by whole delay stages (taken out of a tap's row of delay buffers or added to it) where they stand more than 8 ps apart and a stage brings them closer, and routes again only the nets that it changed and the trunk's nets whose pins come within 5 um of them. In run 024 that round routed the whole trunk again after the taps had been balanced, and a lane's tap came 20 to 30 ps later at SS; in run 025 the taps stand 16.6 ps apart at SS after both rounds. Sign-off's routing check found two pairs of trunk wires 32 nm apart on M6 after that round in run 025. The router reads a trunk wire that is already routed at the layer's own width of 32 nm, not at the rule's 160 nm, so a trunk net routed again beside a kept one came 64 nm closer than it saw. The electrical round therefore gives the trunk nets that it routes 160 nm of spacing, which leaves at least the 72 nm that the layers' table asks beside a wide wire. The rule itself keeps twice the minimum, because at 160 nm the global router could not fit the branches north of the decider and took the rule off them one net at a time (run 030).
+The tree builder balances none of the top's three trees (free, gated and write gates) against another, and not the write gates' branches among themselves, so we add delay buffers after it. Each group of a tree (a leaf buffer's registers, or a write gate's words) is brought up to the latest group of its tree, each tree up to the latest tree, and the partitions' taps up to the top. For the taps, each partition's own tree is measured on its routed database, and the taps' arrival is estimated with the trunk's own wire (M6 across and M7 up and down, with the resistance divided by the trunk rule's widening of five). With the M5 wire of the trees below the taps, a lane's tap read 346 ps at SS on run 025's tree against 320 ps extracted once routed, and 313 ps with the trunk's wire; the top's own trees read within 2% of extraction. On the routed database the timing ECO compares the mean arrival of the top's registers with the mean of the partitions' registers (each tap's arrival plus the mean of the partition's own tree, measured on its routed database), both as late arrivals at SS with the constraints' 5% derate, and adds one delay stage ahead of each tap of the earlier level for every stage of difference, where the two differ by more than 6 ps. In the released top's build it read 490.7 ps for the top's registers and 504.0 ps for the partitions', added one stage ahead of each of the top logic's taps, and then read 510.4 and 508.0 ps. The electrical ECO and the final extraction move them apart again. On the final database the top's registers average 515.8 ps at SS, and each partition's registers come 1.3 to 15.4 ps later than that at SS and 3.8 to 13.0 ps earlier at FF (the tap report's own-tree difference, run 040). Delay ahead of the partitions' taps comes off the write gates' gating check, because their enables come from the lanes, so the ECO lets that check fall at most 60 ps below zero before its setup repair. The buffers balance the trees at SS only. A chain of small buffers shrinks more at FF than a long branch, so some skew returns at FF (run 021). The timing ECO routes every signal net again on its guides, and the trunk's nets with them under their non-default rule (66 markers on M6 and M7 in run 024, where the trunk was kept at the old spacing). An electrical ECO round follows on the extracted database: it resizes the buffer behind each pin over the slew limit, evens out the partitions' taps by whole delay stages (taken out of a tap's row of delay buffers or added to it) where they stand more than 8 ps apart and a stage brings them closer, and routes again only the nets that it changed and the trunk's nets whose pins come within 5 um of them. In run 024 that round routed the whole trunk again after the taps had been balanced, and a lane's tap came 20 to 30 ps later at SS; in run 025 the taps stand 16.6 ps apart at SS after both rounds. Sign-off's routing check found two pairs of trunk wires 32 nm apart on M6 after that round in run 025. The router reads a trunk wire that is already routed at the layer's own width of 32 nm, not at the rule's 160 nm, so a trunk net routed again beside a kept one came 64 nm closer than it saw. The electrical round therefore gives the trunk nets that it routes 160 nm of spacing, which leaves at least the 72 nm that the layers' table asks beside a wide wire. The rule itself keeps twice the minimum, because at 160 nm the global router could not fit the branches north of the decider and took the rule off them one net at a time (run 030).
 
 =========================== ========== =============================================
 figure                      target     why
@@ -100,7 +100,7 @@ insertion delay             595 ps     port budgets count from the mean arrival
 
 The clock gates sit at the root, one per lane, one for the decider and one for the top logic that can stop (crossbar slices and arbiter). A gate enable must open the gate for the very edge that first needs it. It is therefore computed from next state (for a lane, a message in the feed registers addressed to it) and registered by an ordinary flop at the common leaf latency, and held four cycles after its last cause. The enable flop is clocked at the leaf, about 500 ps after the root edge, and the gate's latch needs the enable before the next root edge, so the gating check has about 970 - 500 - 100 = 370 ps for the flop's output and the wire to the root. A gate stays open while a credit is outstanding toward its partition, so that no returning credit meets a stopped clock. Every gate is open while ``scan_en`` is high.
 
-Apart from these six root gates, each entry of a crossbar FIFO and of an update buffer is written through a clock gate of its own (80 gates). ASAP7 has no flop with an enable, so a plain register file would pay a hold multiplexer for each of its 4,272 stored bits, and the top's own logic would exceed its cell ceiling (35,895 cells against 30,000). These write gates hang on a tap of their own beside the top logic's tap, with a tree below each gate, so that the words they clock see the clock with the other registers. A gate therefore sees the clock about 100 ps ahead of its words, and its enable must settle that much earlier than a register's input. The arbiter's enables come almost straight from the lanes' registers. A crossbar slice's pushes come from a long classification, so the slice registers the pushes of a cycle and writes them one cycle later, and reads an entry from those registers until its word is written.
+Apart from these six root gates, each entry of a crossbar FIFO and of an update buffer is written through a clock gate of its own (80 gates). ASAP7 has no flop with an enable, so a plain register file would pay a hold multiplexer for each of its 4,272 stored bits, and the top's own logic would exceed its cell ceiling (35,895 cells against 30,000). These write gates hang on a tap of their own beside the top logic's tap, with a tree below each gate, so that the words they clock see the clock with the other registers. A gate therefore sees the clock about 100 ps ahead of its words, and its enable must settle that much earlier than a register's input. The write gates' tap leads every other tap for the same reason. On the final database it sees the clock at 176.9 ps at SS, against 292.2 to 354.1 ps at the other seven, so the eight taps spread over 177.2 ps and miss the 20 ps target (run 040). Its words see the clock 341 ps below it on average. Moved within 20 ps of the partitions' taps, the tap would put them near 675 ps, past the 595 ps insertion limit, so both targets can hold only with write gates' trees at least 80 ps shallower than the present ones, which needs a new clock tree for the top. The arbiter's enables come almost straight from the lanes' registers. A crossbar slice's pushes come from a long classification, so the slice registers the pushes of a cycle and writes them one cycle later, and reads an entry from those registers until its word is written.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -12,7 +12,7 @@ Sensa-RQD is the queue-position requote decider of an equities market-making ASI
     SIGNOFF PASS rqd_decider: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rqd_top: 31 passed; not applicable: antenna, rebuilt, record
 
-Every project check passed in the same run: the four-state reset simulation (the patched RTL and the synthesised netlists of all three levels), the scan shift simulation through every chain of the three ECO'd netlists, flat timing across the ECO'd levels in both modes, the figure scripts (utilisation, hold buffers, SLVT, idle power, tap report, clock across levels, the worst `scan_en` paths of each level) and the check that every hand-off view holds `scan_en`'s setup and hold arcs; each fails on its planted fault. The run's duration depends on the machine (run 036 took 4 h 31 min without the ECOs).
+Every project check passed in the same run: the four-state reset simulation (the patched RTL and the synthesised netlists of all three levels), the scan shift simulation through every chain of the three ECO'd netlists, flat timing across the ECO'd levels in both modes, the figure scripts (utilisation, hold buffers, SLVT, idle power, tap report, clock across levels, the worst `scan_en` paths of each level) and the check that every hand-off view holds `scan_en`'s setup and hold arcs; each fails on its planted fault. The tap report then took the tap spread over the five partition taps only. Taken over all eight taps of the H-tree, as the requirements ask, the tap spread target is missed on these databases (Targets and measured results), and the tap report and the clock-across-levels script now fail on it unless it is listed as pending. The run's duration depends on the machine (run 036 took 4 h 31 min without the ECOs).
 
 Release 1.1 is the design signed off at commit ca2751f (run 036, runs/036-make-signoff-closure.rst) with three fixes (Sensa-RQD design review, Release 1.1), each made as an ECO on the released routed databases, so that the released RTL and flow still rebuild those databases unchanged. `make signoff` builds the released levels first, and each ECO starts only from a released netlist and DEF whose checksums equal those in `eco/` (run 036's):
 
@@ -31,13 +31,13 @@ The "before" figures are run 036's sign-off of the released databases, which run
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | e56b94a | 031 | not signed off: the top failed sign-off's routing check on three Rect Only markers at the `clk` pin, and flat timing failed hold at FF by 13.9 ps; both were mended by commit ca2751f, signed off in run 036 |
-| 1.1 | 6841c4f | 039 | signed off: SIGNOFF PASS at every level with `--record` and every project check passing; the ring write in core reset, `scan_en` timed in shift and the views' `scan_en` arcs, each by ECO on the released databases (above); known gaps below |
+| 1.1 | 6841c4f | 039 | signed off: SIGNOFF PASS at every level with `--record` and every project check passing; the ring write in core reset, `scan_en` timed in shift and the views' `scan_en` arcs, each by ECO on the released databases (above); the tap spread over every tap is missed (run 040) and other known gaps are below |
 
 The repository contains the RTL (frozen at d096b64), the testbench and reference model, the constraints of both modes, the flow scripts of every level (synthesis, scan, floorplan, power grid, placement, H-tree and clock tree, routing, ECO), the sign-off configurations and the project's own checks. `make signoff` rebuilds every database, and `make handoff` and `make budgets` write the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode, budgets, the top's clock arrivals and tap report), listed in the integration notes (Sensa-RQD integration notes, Hand-off views).
 
 ## Targets and measured results
 
-Every figure comes from run 039 (release 1.1, commit 6841c4f): sign-off's reports of the ECO'd levels and the project's checks of that run. Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates.
+Every figure comes from run 039 (release 1.1, commit 6841c4f): sign-off's reports of the ECO'd levels and the project's checks of that run. The tap spread over every tap comes from run 040, which rebuilt the same released databases (checksums in `eco/`). Every path through an SRAM rests on its typical-only Liberty view (derated 10%), and the top's own timing rests on the partitions' Liberty models, so those timing figures are estimates.
 
 | target (specification) | lane | decider | top |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Every figure comes from run 039 (release 1.1, commit 6841c4f): sign-off's report
 | `scan_en` timed in shift (10 ns), input delay 40% of the period, worst paths from `scan_en` | setup +4,878.4 ps SS; hold +26.9 ps SS, +5.8 FF | setup +4,958.4 ps; hold +18.9 ps SS, +3.9 FF | setup +2,012.3 ps SS (into the ring); hold +28.2 ps SS, +9.3 FF |
 | utilisation 54% lanes, 60% decider (to the whole percent) | 53.71% | 60.02% | |
 | die area goal (um2) | 10,178 (at most 10,200) | 5,055 (5,090) | 60,103 (60,500) |
-| tap spread 20 ps | | | 14.2 ps SS, 10.7 TT, 9.2 FF (tap report; estimate) |
+| tap spread 20 ps, every tap of the H-tree | | | **missed**: 177.2 ps SS, 124.5 TT, 95.2 FF over the eight taps (tap report, run 040; estimate), of which the partitions' five spread over 14.2 / 10.7 / 9.2 ps (run 039); listed in `signoff/pending` |
 | core skew 100 ps, all levels | 18.6 ps inside the lane | 8.6 ps inside the decider | 77.6 ps across levels at SS, 51.2 TT, 53.2 FF (estimate) |
 | insertion delay 595 ps | 191.7 ps mean from the lane's pin (SS) | 182.8 ps (SS) | 561.6 ps latest register at SS (estimate) |
 | hold buffers under 10% of cell area | 0.85% | 1.30% | 1.69% |
@@ -67,6 +67,7 @@ The Murphi models of the lane pass (`make model`, outside CI).
 
 ## Known gaps
 
+* The tap spread target is missed. The write gates' tap sees the clock at 176.9 ps at SS, ahead of the partitions' taps at 340.0 to 354.1 ps, because the words behind the write gates need the deepest tree of the top. Brought within 20 ps of the partitions' taps, it would take those words past the 595 ps insertion limit, so an ECO cannot meet both; that needs a new clock tree for the top (specification, Clock tree).
 * The top's ECO routes its changed nets with every other net held as special wiring, which the router does not keep to the corner spacing rule; the ECO therefore checks each round with the router's own checker and routes a net that a marker names beside a routed net again (run 038). In the checked area that checker also reports 59 markers between unchanged nets of the released wiring, which sign-off's routing check and DRC deck do not find; the ECO leaves them as they are.
 * Flat timing passes with thin margins: setup +2.2 ps at SS and hold +5.4 ps at FF in run 039 (+2.5 and +1.2 ps on the released design in run 036). The worst flat hold is now the top's own path (slice 0's `held_data[40]` into `g_entry[0].word[40]`); the lane's thinnest path, +1.2 ps at FF alone in the released lane, has +7.9 ps since the lane's scan enable ECO put a hold buffer into it.
 * The flat session keeps only the top's piece of a net that crosses a partition's edge, which reads those outputs a little early (checks, Flat timing across levels).
