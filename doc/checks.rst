@@ -299,6 +299,8 @@ self-test                   result
                             fails
 ``figures-selftest`` power  the six root gates held open give 68.18% and the figure fails
                             (run 036)
-``figures-clock-selftest``  the late tap gives a 44.1 ps spread and fails, and the missing
-                            decider fails (run 036)
+``figures-clock-selftest``  the released top's report (177.2 ps) and a lane tap 30 ps late
+                            (207.2 ps) fail, the top logic's taps at the partitions' mean
+                            pass the spread (14.2 ps), and the missing decider fails (run
+                            040)
 =========================== ================================================================

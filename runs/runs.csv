@@ -81,3 +81,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 039,rqd_lane,release 1.1 make signoff (scan enable ECO),19.7,0.0,5.8,0,0,3627.3,26380
 039,rqd_decider,release 1.1 make signoff (scan enable ECO),27.6,0.0,3.9,0,0,2918.6,22841
 039,rqd_top,release 1.1 make signoff (ring write and scan enable ECO),12.7,0.0,5.4,0,0,4779.0,31834
+040,rqd_lane,release 1.1's design rebuilt with the new checks (scan enable ECO),19.7,0.0,5.8,0,0,3627.3,26380
+040,rqd_decider,release 1.1's design rebuilt with the new checks (scan enable ECO),27.6,0.0,3.9,0,0,2918.6,22841
+040,rqd_top,release 1.1's design rebuilt with the new checks (ring write and scan enable ECO),12.7,0.0,5.4,0,0,4779.0,31834
