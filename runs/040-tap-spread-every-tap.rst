@@ -1,5 +1,5 @@
 040: the tap spread over every tap, and the new resets checks on release 1.1
-==========================================================================
+============================================================================
 
 The tap report and the clock-across-levels script took the 20 ps tap spread over the five
 partition taps only. The requirements' H-tree has a tap at each partition and the top
